@@ -45,6 +45,8 @@ module dlog_ingress
   logic head_from_port;
   logic head_load;
   logic spare_load;
+  logic head_open;
+  logic spare_open;
   logic head_valid_next;
   logic spare_valid_next;
   logic head_clk;
@@ -109,9 +111,15 @@ module dlog_ingress
     end
   end
 
+  // The record ports stay out of the clock-gate enables, whose check falls at the gate's early
+  // clock pin. Each gate opens whenever its register may take a record, and a record loaded
+  // without a push is never marked valid.
+  assign head_open = pop || !head_valid_q;
+  assign spare_open = head_valid_q && !spare_valid_q && !pop;
+
   dlog_clock_gate head_gate (
     .clk      (clk),
-    .enable   (head_load),
+    .enable   (head_open),
     .scan_en  (scan_en),
     .gated_clk(head_clk)
   );
@@ -122,7 +130,7 @@ module dlog_ingress
 
   dlog_clock_gate spare_gate (
     .clk      (clk),
-    .enable   (spare_load),
+    .enable   (spare_open),
     .scan_en  (scan_en),
     .gated_clk(spare_clk)
   );

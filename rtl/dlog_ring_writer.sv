@@ -367,16 +367,24 @@ module dlog_ring_writer
   // output register
   logic output_clk;
 
+  logic output_offer;
+
+  // log_ready stays out of the clock gate's enable, whose check falls at the gate's early clock
+  // pin. The gate opens whenever a line can leave, and log_ready only selects the new value.
+  assign output_offer = (read_full_q || (line_valid_q && staging_empty)) && room;
+
   dlog_clock_gate output_gate (
     .clk      (clk),
-    .enable   (output_load),
+    .enable   (output_offer),
     .scan_en  (scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    log_data <= read_full_q ? {read_high_q, read_low_q} : line_q;
-    log_addr <= (cfg_ring_base & ~index_mask) | (46'(issue_ptr_q) & index_mask);
+    if (output_free) begin
+      log_data <= read_full_q ? {read_high_q, read_low_q} : line_q;
+      log_addr <= (cfg_ring_base & ~index_mask) | (46'(issue_ptr_q) & index_mask);
+    end
   end
 
   assign prod_ptr = prod_ptr_q;
