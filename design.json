@@ -66,7 +66,7 @@
       "+test=collide",
       "+test=long_run,gap_groups,run_chain,run_idle",
       "+test=ring_full",
-      "+test=drain,drain_reset,bank_stall",
+      "+test=drain,drain_reset,bank_stall,drain_full_ring",
       "+test=core_reset,core_reset_cons",
       "+test=ring_reset,ring_reprogram",
       "+test=windows,window_edge",

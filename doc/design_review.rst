@@ -214,3 +214,13 @@ a result is given only where that run has been made.
        request waits.
      - bench run test=drain,drain_reset
      - pass
+   * - R20
+     - serious
+     - A drain is requested while the host ring is full. The marker's line
+       waits for the consumer pointer, and the host has no producer pointer
+       to advance it by until ``hoff_ack``, so neither side moves.
+     - The interface specification (Reading the ring from the register ring)
+       gives the host ``c0`` + ``CNT_LINES`` as a pointer it can read at any
+       time and may consume by while a drain waits. No RTL change.
+     - bench run test=drain,drain_reset,bank_stall,drain_full_ring
+     - pass

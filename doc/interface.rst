@@ -258,6 +258,26 @@ are filled, or at a drain, so a line with a marker is the only one that holds
 pad records. There is no time-out, so records of a partial line reach the host
 only at the next drain.
 
+Reading the ring from the register ring
+---------------------------------------
+
+The host learns how far the ring is filled from ``CNT_LINES``, which it can
+read at any time. Let ``c0`` be the consumer pointer that the full
+configuration copy after the last core reset brought, which is the last value
+written to ``RING_CONS`` before that copy ended (``CFG_COMMIT`` reads 0 again).
+Lines ``c0`` to ``c0`` + ``CNT_LINES`` - 1, modulo 2\ :sup:`21`, have been
+accepted on the log channel. The shadow lags its counter, so the figure can
+fall behind the producer pointer but never runs ahead of it.
+
+The host may read the lines below that point and advance ``RING_CONS`` past
+them at any time, also while a drain waits. A drain requested while the ring
+is full completes in this way: the marker's line waits for room, the host
+consumes the lines that ``CNT_LINES`` shows and writes ``RING_CONS``, the
+marker's line is accepted, and ``hoff_ack`` rises with ``hoff_prod_ptr``.
+Host software must not wait for ``hoff_ack`` before it consumes, and must not
+write ``RING_CONS`` between a core reset and the end of the configuration copy
+that follows it, since ``c0`` is then not known.
+
 Hand-off
 ========
 

@@ -10,6 +10,7 @@
   localparam logic [7:0] REG_CFG_COMMIT = 8'h27;
   localparam logic [7:0] REG_CNT_COH_RECORDS = 8'h40;
   localparam logic [7:0] REG_CNT_RANGES = 8'h45;
+  localparam logic [7:0] REG_CNT_LINES = 8'h46;
   localparam logic [7:0] REG_CNT_FULL_CYCLES = 8'h47;
 
   // a commit lands within 184 ring_clk cycles of its write when nothing else waits, and the read that
@@ -71,6 +72,9 @@
   logic [47:0] ring_pending [$];
   logic [47:0] ring_result [$];
   bit ring_busy = 1'b0;
+
+  // lines accepted on the log channel when the node took the last read, for judging a counter's shadow
+  longint lines_at_read = 0;
 
   function automatic void reset_ring_registers();
     for (int i = 0; i < 256; i++)
@@ -160,6 +164,7 @@
         value = ring_registers[address];
       ring_expect_counter = register_is_counter(address);
       ring_expect_commit = address == REG_CFG_COMMIT;
+      lines_at_read = lines_accepted;
       ring_expect_data = make_frame(1'b0, 1'b1, hop, address, value);
     end
   endfunction

@@ -2183,3 +2183,133 @@
     log_mode = LOG_ALWAYS;
     check_counters(1'b1);
   endtask
+
+  // +test=drain_full_ring
+  // hoff_req on a full host ring with staging backed up behind it, and a host that learns how far to read from
+  // CNT_LINES alone. Lines that can wait behind the ring at the request are 128 in staging, one in the output
+  // register, and the lines that the drain flushes. Those hold one record at most from each of the 1,024 filter
+  // ways, 32 coalescer entries, 56 places in the filter FIFOs and two events for each of ten records in the
+  // ingress stages, with the pending range, a partial line and the marker
+  localparam int FULL_DRAIN_RECORDS = 1024 + 32 + 56 + 20 + 1 + 7 + 1;
+  localparam int FULL_DRAIN_LINES = 128 + 1 + (FULL_DRAIN_RECORDS + 7) / 8;
+
+  // each time the ring is full the host frees all of it within 136 ring_clk cycles (100 for the shadow of
+  // CNT_LINES, a poll of 16, a read and a write of 6 each, 8 for RING_CONS to land), and a ring of lines is
+  // accepted before it is full again
+  localparam int FULL_DRAIN_ROUND = 136;
+  localparam int FULL_DRAIN_HOLD = 300;
+  localparam logic [20:0] FULL_DRAIN_START = 21'h1F_FFE8;
+
+  // the drain's own steps add a cycle a record, the sweep of 128 sets and four cycles a line through staging
+  function automatic int full_drain_limit(int size);
+    int rounds;
+
+    rounds = (FULL_DRAIN_LINES + (1 << size) - 1) / (1 << size) + 1;
+    return FULL_DRAIN_HOLD + rounds * FULL_DRAIN_ROUND * int'(RING_PERIOD / clk_period) + FULL_DRAIN_RECORDS + 128 +
+           4 * FULL_DRAIN_LINES;
+  endfunction
+
+  // with hoff_req still high no line moves, so CNT_LINES settles on the marker's line
+  task automatic shown_handoff_step(string name);
+    logic [31:0] count;
+    int waited;
+
+    repeat (100) @(posedge ring_clk);
+    ring_read(REG_CNT_LINES, count);
+    if (shown_start + 21'(count) != hoff_prod_ptr)
+      fail($sformatf("%s: c0 + CNT_LINES is line %0d after hoff_ack, hoff_prod_ptr %0d", name,
+                     shown_start + 21'(count), hoff_prod_ptr));
+
+    waited = 0;
+    while (shown_consumer != hoff_prod_ptr && waited < 4 * shown_poll) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (shown_consumer != hoff_prod_ptr)
+      fail($sformatf("%s: the host stopped at line %0d, short of hoff_prod_ptr %0d", name, shown_consumer,
+                     hoff_prod_ptr));
+    else if (!shown_marker_found)
+      fail($sformatf("%s: no marker in the lines that the host read up to hoff_prod_ptr %0d", name, hoff_prod_ptr));
+    else if (shown_marker_line != hoff_prod_ptr - 21'd1 || shown_marker_base != {19'd0, hoff_prod_ptr})
+      fail($sformatf("%s: marker with base %0d in line %0d, hoff_prod_ptr %0d", name, shown_marker_base,
+                     shown_marker_line, hoff_prod_ptr));
+  endtask
+
+  task automatic test_drain_full_ring();
+    logic [31:0] count;
+    longint lines;
+    int limit;
+
+    default_config();
+    config_ring_size = 5'd5;
+    config_coal_tick = 16'd4;
+    config_epoch_log2 = 5'd2;
+    config_age_limit = 3'd1;
+    bring_up(FULL_DRAIN_START);
+    log_mode = LOG_ALWAYS;
+    watch_ring_room = 1'b1;
+
+    // the host that counts accepted lines stays off, and RING_CONS moves only on what CNT_LINES shows
+    consumer_enable = 1'b0;
+    shown_start = FULL_DRAIN_START;
+    shown_consumer = FULL_DRAIN_START;
+    shown_reads = 0;
+    shown_most_behind = 0;
+    host_memory.delete();
+    host_unread.delete();
+
+    // the ring fills from 24 lines short of the wrap of the line numbers, and staging backs up behind it
+    fresh_group[0] = 37'h0_0002_0000;
+    fresh_group[1] = 37'h0_0002_8000;
+    push_new_groups(1600, 3);
+    wait_ports_stalled(64, 20000);
+    check_ring_full(64);
+    repeat (100) @(posedge ring_clk);
+    ring_read(REG_CNT_LINES, count);
+    if (count != 32'd1 << config_ring_size)
+      fail($sformatf("write ports stalled on a full ring of %0d lines with CNT_LINES %0d", 1 << config_ring_size,
+                     count));
+    $display("ports stalled at %t with CNT_LINES %0d and %0d records accepted", $realtime, count,
+             records_accepted[0] + records_accepted[1]);
+
+    // the drain waits on the full ring until the host reads it
+    shown_marker_found = 1'b0;
+    lines = lines_accepted;
+    drain_request();
+    repeat (FULL_DRAIN_HOLD) @(posedge clk);
+    if (hoff_ack || lines_accepted != lines)
+      fail($sformatf("%0d lines accepted and hoff_ack %b with the host ring full", lines_accepted - lines, hoff_ack));
+    full_cycles += FULL_DRAIN_HOLD;
+
+    shown_host_enable = 1'b1;
+    fork
+      shown_host();
+    join_none
+    limit = full_drain_limit(int'(config_ring_size));
+    while (hoff_ack !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - drain_start > longint'(limit)) begin
+        fail($sformatf("no hoff_ack %0d cycles after hoff_req with the host reading CNT_LINES (c0 + CNT_LINES last read as line %0d, host read up to line %0d, %0d lines accepted, log_valid %b)",
+                       limit, shown_producer, shown_consumer, lines_accepted, log_valid));
+        finish_bench();
+      end
+    end
+    $display("drain on a full ring acknowledged %0d cycles after hoff_req (limit %0d), pointer %0d, %0d reads of CNT_LINES",
+             cycle - drain_start, limit, hoff_prod_ptr, shown_reads);
+    shown_handoff_step("drain on a full ring");
+    drain_release(1000);
+
+    // the records held at the ports, then a drain with the ring read the same way
+    wait_streams_empty(60000);
+    shown_marker_found = 1'b0;
+    drain_request();
+    drain_wait_ack(limit);
+    shown_handoff_step("drain after the backlog");
+    drain_release(1000);
+    shown_host_enable = 1'b0;
+    wait (!shown_host_busy);
+    $display("CNT_LINES read %0d times, at most %0d lines behind those accepted", shown_reads, shown_most_behind);
+
+    watch_ring_room = 1'b0;
+    check_counters(1'b1);
+  endtask

@@ -54,6 +54,10 @@
   bit log_pattern [$];
   int log_pattern_step = 0;
 
+  // host memory behind the log channel, by line address, and the lines in it that the host has not read
+  logic [511:0] host_memory [logic [51:6]];
+  bit host_unread [logic [51:6]];
+
   // log_ready repeats the bits of a pattern such as "110", first character first
   function automatic void set_log_pattern(string bits);
     log_pattern.delete();
@@ -79,8 +83,11 @@
           fail("log_addr or log_data changed while log_valid waited for log_ready");
       end
       transfer = log_valid && log_ready;
-      if (transfer)
+      if (transfer) begin
         process_line(log_addr, log_data);
+        host_memory[log_addr] = log_data;
+        host_unread[log_addr] = 1'b1;
+      end
       log_waiting = log_valid && !log_ready;
       log_waited = log_waiting ? log_waited + 1 : 0;
       held_addr = log_addr;
@@ -98,6 +105,92 @@
       end
       default: next_log_ready = 1'b0;
     endcase
+  endtask
+
+  // host that reads the ring from the register ring alone. It takes the lines below c0 + CNT_LINES from host
+  // memory and moves RING_CONS past them, c0 being the consumer pointer that the copy after the core reset brought
+  bit shown_host_enable = 1'b0;
+  bit shown_host_busy = 1'b0;
+  int shown_poll = 16;
+  logic [20:0] shown_start = '0;
+  logic [20:0] shown_consumer = '0;
+  logic [20:0] shown_producer = '0;
+  bit shown_marker_found = 1'b0;
+  logic [20:0] shown_marker_line = '0;
+  logic [39:0] shown_marker_base = '0;
+  longint shown_reads = 0;
+  longint shown_most_behind = 0;
+
+  function automatic logic [51:6] host_line_address(logic [20:0] line);
+    logic [45:0] mask;
+
+    mask = (46'd1 << ((config_ring_size > 5'd20) ? 20 : int'(config_ring_size))) - 46'd1;
+    return (config_ring_base & ~mask) | (46'(line) & mask);
+  endfunction
+
+  task automatic take_shown_lines();
+    logic [31:0] count;
+    logic [20:0] room;
+    logic [20:0] last_written;
+    logic [51:6] address;
+    logic [511:0] data;
+    longint accepted;
+    bit reported;
+
+    ring_read(REG_CNT_LINES, count);
+    shown_reads++;
+
+    // the shadow may lag the lines accepted, never lead them
+    accepted = lines_at_read;
+    if (longint'(count) > accepted)
+      fail($sformatf("CNT_LINES read %0d with %0d lines accepted, so c0 + CNT_LINES runs ahead of the producer pointer",
+                     count, accepted));
+    else if (accepted - longint'(count) > shown_most_behind)
+      shown_most_behind = accepted - longint'(count);
+
+    shown_producer = shown_start + 21'(count);
+    room = 21'(1) << ((config_ring_size > 5'd20) ? 20 : int'(config_ring_size));
+    if (shown_producer - shown_consumer > room) begin
+      fail($sformatf("c0 + CNT_LINES is line %0d, %0d lines past RING_CONS %0d on a ring of %0d lines", shown_producer,
+                     shown_producer - shown_consumer, shown_consumer, room));
+      return;
+    end
+
+    last_written = shown_consumer;
+    reported = 1'b0;
+    while (shown_consumer != shown_producer) begin
+      address = host_line_address(shown_consumer);
+      if (!host_unread.exists(address) || !host_unread[address]) begin
+        if (!reported)
+          fail($sformatf("line %0d, below c0 + CNT_LINES = %0d, is not in host memory at %h", shown_consumer,
+                         shown_producer, address));
+        reported = 1'b1;
+      end else begin
+        data = host_memory[address];
+        host_unread[address] = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+          if (data[64*k+62 +: 2] == 2'b10) begin
+            shown_marker_found = 1'b1;
+            shown_marker_line = shown_consumer;
+            shown_marker_base = data[64*k +: 40];
+          end
+        end
+      end
+      shown_consumer++;
+    end
+    if (shown_consumer != last_written)
+      ring_write(REG_RING_CONS, {11'd0, shown_consumer});
+  endtask
+
+  task automatic shown_host();
+    shown_host_busy = 1'b1;
+    while (shown_host_enable) begin
+      if (consumer_enable)
+        fail("the host that counts accepted lines is on as well, and two hosts move RING_CONS");
+      take_shown_lines();
+      repeat (shown_poll) @(posedge ring_clk);
+    end
+    shown_host_busy = 1'b0;
   endtask
 
   // address helpers

@@ -218,6 +218,8 @@ module yawl_dlog_tb;
       test_bank_stall();
     else if (test == "log_bursts")
       test_log_bursts();
+    else if (test == "drain_full_ring")
+      test_drain_full_ring();
     else
       fail($sformatf("unknown test %s", test));
   endtask
