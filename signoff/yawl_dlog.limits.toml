@@ -69,3 +69,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 2000
+
+# outline fixed at RTL freeze: die 225.18 x 150.12 um, 52% utilization of the L
+[[goal]]
+figure = "die_area_um2"
+max = 33805
