@@ -18,6 +18,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # macro supply stripes
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram_256x128} \
   -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
-# Five columns keep the stack's M7 pads at 0.60 um, inside the deck's 0.64 um width limit for
-# M7 (M7.W.2). Six, the full width of an M9 strap, give 0.72 um.
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 5 -max_rows 5
+# Four columns keep each stack's M5 pad at 0.366 um across. The deck allows at most 0.48 um on M5
+# (M5.W.2) and no even multiple of 0.048 um (M5.W.3), so five columns, 0.48 um, broke the second rule
+# and six, 0.594 um, would break the first.
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 4 -max_rows 5
