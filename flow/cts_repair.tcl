@@ -97,9 +97,13 @@ dict for {name pins} $macro_pins {
 create_ndr -name clock_trunk -width {*1} -spacing {M1:M4 *1 M5:M7 *2 M8:Pad *1}
 set rule [$block findNonDefaultRule clock_trunk]
 set trunk 0
+# Short links, such as the tree builder's chains of delay buffers, keep the default rule: in run
+# third-pass, three of them side by side over the bank 1 channel overflowed global routing.
 foreach clock {clk ring_clk} {
   foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
-    if {[sink_count $net] == 0} {
+    set box [$net getTermBBox]
+    set length [expr {[$box dx] + [$box dy]}]
+    if {[sink_count $net] == 0 && $length >= [ord::microns_to_dbu 10.0]} {
       $net setNonDefaultRule $rule
       incr trunk
     }
@@ -116,11 +120,6 @@ foreach file $::env(FLOW_SDC_FILES) {
 # scan_en is left free in the constraints so that shift paths get hold repair. Its setup is signed
 # off in the shift mode, at the shift period, so it is not repaired against the functional clock.
 set_false_path -setup -from [get_ports scan_en]
-
-# timing repair
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
 
 # leaf buffers far from their registers
 # Legalization pushed some leaf buffers out of the crowded bank 1 channel, up to 40 um from their
@@ -211,6 +210,18 @@ if {[catch {detailed_placement} message] || [catch {check_placement} message]} {
 foreach buffer $moved {
   $buffer setPlacementStatus PLACED
 }
+check_placement -verbose
+
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+detailed_placement
+
+# setup repair
+# Hold waits for the global-route stage, where the clock arrivals are those of the balanced tree
+# on routed wires. Repaired here, on the placement estimate, hold took delay cells on links that
+# the routed tree does not need.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
 check_placement -verbose
 
 # supply pins of the new cells
