@@ -25,6 +25,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# typical corner, for the clock report only
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Hold repair keeps 10 ps in hand, for the 4 to 6 ps by which hold inside the block reads worse in
 # flat timing of the chip and for the step from estimated to extracted wires. Most scan links have
 # 0 to 20 ps of hold slack, so 20 ps put a delay cell on nearly every one of them.
@@ -72,11 +74,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -root_buf BUFx12_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export FLOW_SDC_FILES = $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/interfaces.sdc
+export TIMING_SDC_FILES = $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/interfaces.sdc
+export FLOW_SDC_FILES = $(TIMING_SDC_FILES) $(FLOW_DIR)/margins.sdc
 
 # Timing repair keeps the port buffers. In run second-pass it removed those of eight scan ports, and
 # sign-off's port_buffers check failed.
 export SKIP_BUFFER_REMOVAL = 1
+
+# Repair aims 20% inside the slew and capacitance limits. The estimates fell short of the
+# extracted wires in run second-pass, where 154 pins missed the slew limit at sign-off.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl

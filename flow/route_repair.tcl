@@ -76,6 +76,51 @@ proc path_cells {check corner} {
   return [dict values $cells]
 }
 
+# slew: drivers of nets over the limit at the slow corner move to SLVT
+# Sign-off holds every pin to 320 ps. A driver's faster flavour has the same outline, so the
+# routed wires stay as they are.
+for {set round 1} {$round <= 3} {incr round} {
+  with_output_to_variable violators {
+    report_check_types -max_slew -violators -corner slow
+  }
+  set drivers [dict create]
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "route repair: no instance $name"
+      continue
+    }
+    set pin [$inst findITerm $pin_name]
+    set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [on_clock [$driver getInst]]} {
+      continue
+    }
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+  set swapped 0
+  foreach inst [dict values $drivers] {
+    if {[string match "*_SL" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set faster [flavour [$inst getMaster] SL]
+    if {$faster ne "NULL"} {
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  puts "route repair: slew round $round, [sta::max_slew_violation_count] pins over the limit, $swapped drivers to SLVT"
+  if {$swapped == 0} {
+    break
+  }
+}
+
 # setup: cells on failing paths at the slow corner move to SLVT
 for {set round 1} {$round <= 8} {incr round} {
   set swapped 0
