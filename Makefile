@@ -13,6 +13,7 @@ all: test
 
 include model/model.mk
 include flow/flow.mk
+include eco/eco.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module yawl_dlog $(RTL) $(MODELS)
@@ -116,8 +117,10 @@ signoff: check-cases
 	$(MAKE) detailed-route
 	$(MAKE) finish
 	$(MAKE) check-floorplan PLACED_ODB=$(FLOW_RESULTS)/6_final.odb
-	$(MAKE) probes xstate scan-sim slvt handoff macro-paths
-	signoff run $(SIGNOFF_CONFIG) -j 12
+	$(MAKE) probes xstate scan-sim slvt handoff macro-paths route-picture
+	$(MAKE) clock-report STAGE=6_final
+	$(MAKE) gate-paths
+	signoff run $(SIGNOFF_CONFIG) -j 12 --record
 
 # what CI runs on every landing
 test: check-cases bench probes xstate early

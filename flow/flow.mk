@@ -10,7 +10,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place check-floorplan check-constraints flow-ci cts global-route detailed-route route-repair route finish flow-report place-picture route-picture flow-clean
+.PHONY: synth floorplan place check-floorplan check-constraints flow-ci cts global-route detailed-route route-repair route finish flow-report clock-report gate-paths place-picture route-picture flow-clean
 
 $(FLOW_WORK)/yawl_dlog.sdc: $(FLOW_CONSTRAINTS)
 	mkdir -p $(FLOW_WORK)
@@ -56,13 +56,27 @@ route-repair:
 route:
 	$(ORFS) do-route
 
+# def2stream takes the die rectangle as the GDS boundary, so the L replaces it
 finish:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(PYTHON_EXE) scripts/gds_boundary.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
 
 # slack at both corners, clock tree and cell counts of one stage's database (STAGE=4_cts)
 flow-report:
 	$(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=report_$(STAGE) REPORT_STAGE=$(STAGE)
+
+# insertion delay and skew of each clock over every register, at SS and TT (STAGE=4_cts)
+clock-report:
+	set -e; for corner in slow typ; do \
+	  $(ORFS) run NUM_CORES=2 CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	    CLOCK_STAGE=$(STAGE) RUN_LOG_NAME_STEM=clock_$(STAGE)_$$corner | grep -E "^CLOCK|^  |clock report"; \
+	done
+
+# worst setup paths from the control inputs to clock-gate enables, final database, SS
+gate-paths:
+	$(ORFS) run NUM_CORES=2 CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/port_gate_paths.tcl RUN_LOG_NAME_STEM=port_gate_paths \
+	  | grep -E "^PORT|VIOLATED|MET"
 
 # layout pictures
 place-picture:
@@ -70,7 +84,7 @@ place-picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/3_place.odb.def $(FLOW_WORK)/yawl_dlog_place.png
 
 route-picture:
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/yawl_dlog_route.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/yawl_dlog_route.png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

@@ -5,86 +5,110 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from gds_boundary import outline, read_die
+
 source, picture = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-colors = [0x1F77B4, 0xFF7F0E, 0x2CA02C, 0xD62728, 0x9467BD, 0x8C564B, 0xE377C2, 0xBCBD22, 0x17BECF, 0x6B8E23, 0x393B79]
+
+# top-level units
+units = {
+    "coherent_ingress": 0x1F77B4,
+    "dma_ingress": 0x17BECF,
+    "xbar": 0xD62728,
+    "coalescer": 0xFF7F0E,
+    "filter_bank0": 0x2CA02C,
+    "filter_bank1": 0x9467BD,
+    "run_builder": 0x8C564B,
+    "ring_writer": 0xE377C2,
+    "drain": 0x000080,
+    "csr": 0xBCBD22,
+    "regring": 0x6B8E23,
+}
+
+# cell sizes
+sizes = {}
+lefs = [f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")]
+for name in lefs + ["fakeregfile_128x64.lef", "fakeram_256x128.lef"]:
+    with open(os.path.join(platform, "lef", name)) as lef:
+        macro = re.compile(r"^MACRO (\S+)$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", re.M | re.S)
+        for master, cell_width, cell_height in macro.findall(lef.read()):
+            sizes[master] = (float(cell_width), float(cell_height))
+
+# placed instances
+design, dbu_per_um, die = read_die(source)
+with open(source) as handle:
+    text = handle.read()
+components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+placed = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", re.M)
+macros = []
+cells = {}
+for name, master, x, y in placed.findall(components):
+    if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    cell_width, cell_height = sizes[master]
+    left, bottom = int(x) / dbu_per_um, int(y) / dbu_per_um
+    box = db.DBox(left, bottom, left + cell_width, bottom + cell_height)
+    if master.startswith("fake"):
+        macros.append(box)
+    else:
+        unit = name.split(".")[0]
+        cells.setdefault(unit if unit in units else None, []).append(box)
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell(design)
+view.show_layout(layout, False)
 
 
-def add_layer(layout, number, color, dither):
-    layout.layer(number, 0)
+def add_layer(number, color, filled=True, frame=None):
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0"
     properties.fill_color = color
-    properties.frame_color = color
-    properties.dither_pattern = dither
+    properties.frame_color = color if frame is None else frame
+    properties.dither_pattern = 0 if filled else 1
+    properties.width = 1 if filled else 2
     view.insert_layer(view.end_layers(), properties)
+    return top.shapes(layout.layer(number, 0))
 
 
-# A placed design comes as a DEF and is drawn as cell outlines, one color for each unit. Cells that
-# the tools added, such as buffers and the clock tree, carry no unit name and are drawn in gray.
-# Taps are left out.
-if source.endswith(".def"):
-    sizes = {}
-    lefs = [f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")]
-    for name in lefs + ["fakeregfile_128x64.lef", "fakeram_256x128.lef"]:
-        with open(os.path.join(platform, "lef", name)) as lef:
-            outline = re.compile(r"^MACRO (\S+)$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", re.M | re.S)
-            for master, width_um, height_um in outline.findall(lef.read()):
-                sizes[master] = (float(width_um), float(height_um))
+# Only registers and clock gates keep their unit's name through flat synthesis. Logic, buffers,
+# the clock tree and the reset synchronizers are drawn in light gray.
+legend = [(unit, color, cells.get(unit, [])) for unit, color in units.items()]
+legend += [("macros", 0x404040, macros), ("other cells", 0xD4D4D4, cells.get(None, []))]
 
-    with open(source) as handle:
-        text = handle.read()
-    scale = 1.0 / float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(value) * scale for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+# a white frame parts the macros that abut
+for number in reversed(range(len(legend))):
+    label, color, boxes = legend[number]
+    shapes = add_layer(10 + number, color, frame=0xFFFFFF if label == "macros" else None)
+    for box in boxes:
+        shapes.insert(box)
 
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("placement")
-    view.show_layout(layout, False)
-    units = {}
-    add_layer(layout, 1, 0x000000, 1)
-    top.shapes(layout.layer(1, 0)).insert(db.DBox(*die))
-    add_layer(layout, 2, 0xC8C8C8, 0)
-    add_layer(layout, 3, 0x404040, 0)
-    placed = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", re.M)
-    for name, master, x, y in placed.findall(text):
-        if master not in sizes or master.startswith("TAPCELL"):
-            continue
-        cell_width, cell_height = sizes[master]
-        box = db.DBox(float(x) * scale, float(y) * scale, float(x) * scale + cell_width, float(y) * scale + cell_height)
-        if master.startswith("fake"):
-            number = 3
-        elif "." in name:
-            unit = name.split(".")[0]
-            if unit not in units:
-                units[unit] = 10 + len(units)
-                add_layer(layout, units[unit], colors[len(units) % len(colors)], 0)
-            number = units[unit]
-        else:
-            number = 2
-        top.shapes(layout.layer(number, 0)).insert(box)
-    view.select_cell(top.cell_index(), 0)
+corners = [db.DPoint(x / dbu_per_um, y / dbu_per_um) for x, y in outline(die)]
+add_layer(1, 0x000000, filled=False).insert(db.DPolygon(corners))
 
-# A routed design comes as a GDS and is drawn with the platform's layer colors. Only the signal
-# layers M2 to M7 are shown, since the supply straps on M8 and M9 would cover them.
-else:
-    view.load_layout(source, True)
-    view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
-    view.set_config("background-color", "#000000")
-    view.set_config("text-visible", "false")
-    view.set_config("cell-box-visible", "false")
-    layers = view.begin_layers()
-    while not layers.at_end():
-        properties = layers.current().dup()
-        properties.visible = properties.source_layer in (20, 30, 40, 50, 60, 70) and properties.source_datatype == 0
-        view.set_layer_properties(layers, properties)
-        layers.next()
+# legend in the notch
+notch_x, notch_y = corners[3].x, corners[3].y
+die_width, die_height = corners[1].x, corners[4].y
+rows = (len(legend) + 1) // 2
+pitch = min(6.5, (die_height - notch_y - 8.0) / rows)
+font = db.TextGenerator.default_generator()
+labels = add_layer(2, 0x000000)
+for index, (label, color, boxes) in enumerate(legend):
+    column, row = divmod(index, rows)
+    x = notch_x + 6.0 + column * (die_width - notch_x - 8.0) / 2
+    y = die_height - 4.0 - (row + 1) * pitch
+    top.shapes(layout.layer(10 + index, 0)).insert(db.DBox(x, y, x + 0.6 * pitch, y + 0.6 * pitch))
+    glyphs = font.text(label, layout.dbu, 0.5 * pitch / font.dheight())
+    labels.insert(glyphs.moved(db.DVector(x + pitch, y).to_itype(layout.dbu)))
 
+view.select_cell(top.cell_index(), 0)
 view.max_hier()
 view.zoom_fit()
-box = view.active_cellview().cell.dbbox()
-view.save_image(picture, width, round(width * box.height() / box.width()))
+box = top.dbbox()
+view.save_image_with_options(picture, width, round(width * box.height() / box.width()), oversampling=2)
+print(f"{picture}: {source}, {sum(len(boxes) for label, color, boxes in legend)} instances drawn")

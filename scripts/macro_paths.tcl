@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 set ::clock_tree_built 1
-foreach file $::env(FLOW_SDC_FILES) {
+foreach file $::env(TIMING_SDC_FILES) {
   source $file
 }
 set_propagated_clock [all_clocks]
