@@ -1,0 +1,134 @@
+ECO_START ?= build/flow/results/asap7/yawl_dlog/base
+ECO_ODB ?= $(ECO_START)/6_final.odb
+ECO_DESIGN ?= $(ECO_ODB)
+ECO_KIT := build/eco/kit
+ECO_BASELINE := build/eco/baseline
+ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ECO_FLAVOURS := $(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/config.mk)
+ECO_OPENROAD := openroad -exit -no_init -threads 4
+
+.PHONY: eco-kit eco-banned eco-baseline
+
+# updated Liberty, layer RC and extraction rules, and the list of banned cells
+eco-kit: $(ECO_KIT)/banned_cells.txt
+
+$(ECO_KIT)/banned_cells.txt: eco/kit_update.py flow/config.mk
+	python3 eco/kit_update.py --platform $(ECO_PLATFORM) --flavours $(ECO_FLAVOURS) --out $(ECO_KIT) --jobs 4
+
+# banned instances by cell and unit; ECO_DESIGN may also name a netlist
+ECO_LEFS := $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(patsubst %VT,%,$(ECO_FLAVOURS)),$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(ECO_PLATFORM)/lef/fakeregfile_128x64.lef $(ECO_PLATFORM)/lef/fakeram_256x128.lef
+
+eco-banned: $(ECO_KIT)/banned_cells.txt
+	BANNED_DESIGN=$(ECO_DESIGN) BANNED_CELLS=$(ECO_KIT)/banned_cells.txt BANNED_TOP=yawl_dlog \
+	  BANNED_LEFS="$(ECO_LEFS)" $(ECO_OPENROAD) eco/check_banned.tcl | grep -v -E "^(OpenROAD|Features|This program|Components|\[INFO ORD-0030)"
+
+# timing of a routed database with the stock and the updated kit, SS and FF, extracted both ways
+# SIGNOFF_MODE holds scan_en at 0, as sign-off does in mode func.
+ECO_SESSION := ECO_PLATFORM=$(ECO_PLATFORM) ECO_KIT=$(ECO_KIT) ECO_ODB=$(ECO_ODB) SIGNOFF_MODE=1 \
+  ECO_SDC_FILES="constraints/func.sdc constraints/interfaces.sdc" \
+  ECO_MACRO_LIBS="$(ECO_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(ECO_PLATFORM)/lib/NLDM/fakeram_256x128.lib"
+
+eco-baseline: $(ECO_KIT)/banned_cells.txt
+	mkdir -p $(ECO_BASELINE)
+	ECO_ODB=$(ECO_ODB) ECO_RULES=$(ECO_PLATFORM)/rcx_patterns.rules ECO_SPEF=$(ECO_BASELINE)/stock.spef \
+	  $(ECO_OPENROAD) eco/extract.tcl > $(ECO_BASELINE)/extract_stock.log
+	ECO_ODB=$(ECO_ODB) ECO_RULES=$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$(ECO_BASELINE)/updated.spef \
+	  $(ECO_OPENROAD) eco/extract.tcl > $(ECO_BASELINE)/extract_updated.log
+	for corner in SS FF; do \
+	  $(ECO_SESSION) ECO_CORNER=$$corner ECO_LABEL=stock ECO_LIB_DIR=$(ECO_PLATFORM)/lib/NLDM \
+	    ECO_SPEF=$(ECO_BASELINE)/stock.spef $(ECO_OPENROAD) eco/baseline.tcl > $(ECO_BASELINE)/stock_$$corner.log; \
+	  $(ECO_SESSION) ECO_CORNER=$$corner ECO_LABEL=updated ECO_LIB_DIR=$(CURDIR)/$(ECO_KIT)/lib \
+	    ECO_SPEF=$(ECO_BASELINE)/updated.spef $(ECO_OPENROAD) eco/baseline.tcl > $(ECO_BASELINE)/updated_$$corner.log; \
+	done
+	for name in stock updated; do \
+	  awk -v name=$$name '/^\*D_NET/ { total += $$3 } END { printf "baseline %-12s net capacitance %.2f pF\n", name, total }' $(ECO_BASELINE)/$$name.spef; \
+	done
+	grep -h -E "^baseline (stock|updated) (SS|FF)( +(setup|hold|xor)|: failing)" $(ECO_BASELINE)/stock_SS.log $(ECO_BASELINE)/updated_SS.log $(ECO_BASELINE)/stock_FF.log $(ECO_BASELINE)/updated_FF.log
+
+# ECO on the frozen routed database, in a flow folder of its own
+ECO_WORK := $(CURDIR)/build/eco/flow
+ECO_RESULTS := $(ECO_WORK)/results/asap7/yawl_dlog/base
+ECO_FROZEN := $(abspath $(ECO_START))
+ECO_SWAP_MARGIN ?= 20
+ECO_SETUP_MARGIN ?= 10
+ECO_ROUTE_ATTEMPTS ?= 3
+
+# The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
+# corner. The banned cells join the flow's own dont_use list.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=6 \
+  LIB_DIR=$(CURDIR)/$(ECO_KIT)/lib LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC.tcl \
+  RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules \
+  DONT_USE_CELLS="$(FLOW_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt 2>/dev/null)"
+
+ECO_STAGES = ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
+  ECO_BANNED=$(CURDIR)/$(ECO_KIT)/banned_cells.txt ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
+  ECO_SWAP_ODB=$(ECO_RESULTS)/eco_1_swap.odb ECO_SWAP_LIST=$(ECO_RESULTS)/eco_1_swap.txt \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
+  ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
+
+.PHONY: eco eco-swap eco-repair eco-route eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
+
+# Each stage starts from the database of the stage before it, so make runs again only the stages
+# after a changed script or database.
+eco: eco-finish
+eco-swap: $(ECO_RESULTS)/eco_1_swap.odb
+eco-repair: $(ECO_RESULTS)/eco_2_repair.odb
+eco-route: $(ECO_RESULTS)/eco_3_route.odb
+eco-finish: $(ECO_RESULTS)/6_final.gds
+
+# frozen wires, extracted with the updated rules
+$(ECO_RESULTS)/eco_0_start.spef: $(ECO_FROZEN)/6_final.odb $(ECO_KIT)/banned_cells.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_0_extract \
+	  ECO_ODB=$< ECO_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$@
+
+# banned instances to permitted cells of the same function, by setup slack at SS
+$(ECO_RESULTS)/eco_1_swap.odb: $(ECO_RESULTS)/eco_0_start.spef eco/swap.tcl
+	$(ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/eco/swap.tcl RUN_LOG_NAME_STEM=eco_1_swap $(ECO_STAGES)
+
+# slew, capacitance, setup and hold at SS and FF under the new capacitance
+$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb eco/repair.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_2_repair $(ECO_STAGES)
+
+# legalization of changed cells, incremental global and detailed route, fill
+$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_repair.odb eco/route.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route $(ECO_STAGES)
+
+# final views as the frozen flow writes them, SPEF with the updated rules, GDS bounded by the L
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/eco_3_route.odb scripts/gds_boundary.py
+	cp $< $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_FROZEN)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	$(PYTHON_EXE) scripts/gds_boundary.py $(ECO_RESULTS)/6_final.def $@ || { rm -f $@; exit 1; }
+
+# own checks of the ECO's database, or of the one that ECO_FINAL names
+ECO_FINAL ?= $(ECO_RESULTS)/6_final.odb
+ECO_QUIET := grep -v -E "^(OpenROAD|Features|This program|Components|\[INFO ORD-0030)"
+
+eco-changes:
+	CHANGES_FROZEN=$(ECO_FROZEN)/6_final.odb CHANGES_ODB=$(ECO_FINAL) CHANGES_LIMIT_PCT=20 \
+	  $(ECO_OPENROAD) eco/check_changes.tcl | $(ECO_QUIET)
+
+eco-frozen:
+	FROZEN_START=$(ECO_FROZEN)/6_final.odb FROZEN_ODB=$(ECO_FINAL) $(ECO_OPENROAD) eco/check_frozen.tcl | $(ECO_QUIET)
+
+eco-slvt:
+	$(MAKE) --no-print-directory slvt SLVT_ODB=$(ECO_FINAL)
+
+eco-checks:
+	status=0; \
+	$(MAKE) --no-print-directory eco-banned ECO_DESIGN=$(ECO_FINAL) || status=1; \
+	$(MAKE) --no-print-directory eco-changes || status=1; \
+	$(MAKE) --no-print-directory eco-frozen || status=1; \
+	$(MAKE) --no-print-directory eco-slvt || status=1; \
+	exit $$status
+
+# hand-off views of the ECO, by the frozen design's own target on the ECO's flow folder and the
+# updated Liberty
+ECO_HANDOFF := build/eco/handoff
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) FLOW_WORK=$(ECO_WORK) LIB_DIR=$(CURDIR)/$(ECO_KIT)/lib

@@ -1,0 +1,51 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SWAP_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+
+# constraints with the built tree
+set ::clock_tree_built 1
+foreach file $::env(TIMING_SDC_FILES) {
+  source $file
+}
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# parasitics
+# Every net keeps the frozen wires extracted with the updated rules, since the swaps moved no wire.
+# The placement estimate is made first, so that the nets that repair changes are estimated again
+# with the updated layer RC instead of falling back to a wire load model.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_state {when} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      puts [format "eco repair %-6s %-4s %-5s worst %8.1f ps  total %10.1f ps" $when $corner $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  puts [format "eco repair %-6s slew %d pins, capacitance %d pins" $when \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_state before
+
+# slew and capacitance, then setup by threshold voltage, size and buffers, then hold
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+report_state design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup,buffer" \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+report_state setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+report_state hold
+
+report_checks -path_delay max -group_path_count 3 -format end -digits 1
+report_checks -path_delay min -group_path_count 3 -format end -digits 1
+
+orfs_write_db $::env(ECO_REPAIR_ODB)
