@@ -124,8 +124,8 @@ a result is given only where that run has been made.
      - The hand-off LEF gives the L as an OVERLAP polygon with no obstruction
        in the notch, and the GDS boundary is the L.
      - hand-off LEF outline, read back (``make check-handoff``)
-     - PASS on run second-pass's final database. The GDS boundary is still
-       the die's rectangle, so the L in the GDS is open
+     - PASS on run third-pass's final database, whose GDS boundary is the L,
+       replaced and read back by ``scripts/gds_boundary.py``
    * - R12
      - minor
      - The macros' 10% typical-view derate is below the kit's slow-to-typical

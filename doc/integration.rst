@@ -56,6 +56,11 @@ frames for nodes further on included. A controller that releases
 ``ring_rst_n`` from a ``ring_clk`` flop can count the edges. Frames that were
 in flight when the reset was asserted are lost and must be sent again.
 
+At power-up ``ring_rst_n`` is released first, or with ``rst_n``. The core
+waits after its own release for the configuration copy, which the ring side
+sends only once it has left reset, so releasing ``rst_n`` first costs time but
+no function.
+
 After ``rst_n`` rises the write-record ports stay not ready until the banks
 are initialized and the configuration copy has landed, about 1.4 us at the
 specified clock rates (the interface specification, Resets, gives the bench
@@ -84,7 +89,11 @@ writes every configuration register it relies on again and writes
 usual and takes effect on its own.
 
 A hand-off follows the four-phase sequence of the interface specification
-(Hand-off), and ``hoff_prod_ptr`` is read while ``hoff_ack`` is high.
+(Hand-off), and ``hoff_prod_ptr`` is read while ``hoff_ack`` is high. Between
+hand-offs, and while a drain waits on a full ring, software finds how far the
+ring is filled from ``CNT_LINES`` as the interface specification (Reading the
+ring from the register ring) describes, and consumes by it. It must not wait
+for ``hoff_ack`` before it consumes.
 
 Scan
 ====
@@ -101,7 +110,7 @@ leaves ``scan_in`` unused. A chip simulation on RTL sees no scan path, and
 chip scan tests need the netlist. In run trial-place each ``clk`` chain holds
 764 or 765 flops and the ``ring_clk`` chain 841. In run second-pass, the
 frozen design's layout, each ``clk`` chain holds 799 or 800 flops and the
-``ring_clk`` chain 842.
+``ring_clk`` chain 842, and run third-pass has the same lengths.
 
 Supply
 ======
@@ -115,19 +124,25 @@ intervals of no more than 20 um, which keeps the drop along a strap under
 0.5 mV at the block's average current density. A strap fed only at its ends
 would drop about 24 mV.
 
+In run third-pass the block's own static drop was 16.7 mV (2.38%) on the worst
+rail and 14.5 mV (2.07%) on the other, both at regfiles of bank 1, against the
+block's limit of 2.5%. The chip's budget for its grid above the straps is what
+remains of its total after these figures.
+
 Hand-off views
 ==============
 
 ``make handoff`` builds the views below from the final database into
-``build/handoff``. They were built for run second-pass, which is not signed
-off (see the README), and the ECO's views do not exist yet. Each timing view
+``build/handoff``. They were built for run third-pass, which is not signed
+off (see the README), and the ECO's views do not exist yet. The timing views
+rest on the macros' typical-only models, so their macro arcs are estimates. Each timing view
 is written in a session with one corner loaded, and without the input
 driving cell, which the chip's netlist supplies.
 
 =============  ==============================================================
 view           content
 =============  ==============================================================
-GDS            layout. Its boundary is still the die's rectangle
+GDS            layout, with the L as its boundary
 LEF            L outline as an OVERLAP polygon, pins, obstructions inside the L
 Liberty        timing model for each mode at SS and at FF
 netlist        Verilog netlist with the scan chains

@@ -923,6 +923,14 @@ utilization. The outline does not change after this point. A later RTL change
 needs a reason from a report, a review finding or a failing test, and the run
 record that follows it names the reason.
 
+One such change followed, at commit 855dce0. The whole sign-off run of run
+second-pass failed setup by 18.1 ps from ``log_ready`` to the enable of the
+ring writer's output clock gate, whose check falls at the gate's early clock
+pin. The gate now opens whenever a line can leave, and ``log_ready`` selects
+between the new line and the held one. The skid buffers of both record ports
+had the same pattern and were changed the same way. The ports and the outline
+did not change.
+
 Results
 =======
 

@@ -78,3 +78,23 @@ A dash means the run did not reach the stage that gives the figure.
      - 282 in one class beyond a stock block's (M5.W.3); router 0 markers
      - 9,270
      - second-pass.rst
+   * - third-pass trial
+     - RTL 855dce0, flow not committed
+     - global route failed (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 143
+     - \-
+     - \-
+     - third-pass-trial.rst
+   * - third-pass
+     - aa549f3, RTL 855dce0, ``make signoff`` from a clean checkout
+     - whole sign-off on the GDS
+     - -6.8
+     - -19.9
+     - -10.2 at SS, -7.4 at FF
+     - 0
+     - none beyond a stock block's; router 0 markers
+     - 9,109
+     - third-pass.rst

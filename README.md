@@ -8,40 +8,46 @@ line, to a host ring. The block is one flat level, `yawl_dlog`, in ASAP7 at
 1.0 GHz, with ten SRAM macros and about 50,000 placed standard cells. The chip
 instantiates it twice.
 
-![routed design, run second-pass](runs/second-pass-route.png)
+![routed design of run third-pass, units in colour](runs/third-pass-route.png)
 
-The RTL is frozen at commit 1a2ee57, with the outline of run second-pass: a die
+The RTL was frozen at commit 1a2ee57, with the outline of run second-pass: a die
 of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
-24,547 um2, at 51.96% utilization (doc/spec.rst, RTL freeze).
+24,547 um2, at 51.96% utilization. One change followed, with a sign-off report
+as its reason, at commit 855dce0: `log_ready` and the record ports no longer
+reach a clock-gate enable (doc/spec.rst, RTL freeze). The outline did not change.
 
-The design is **not signed off**. The whole sign-off run on run second-pass's
-GDS ended in SIGNOFF FAIL: 24 groups passed, and slack, clocks, electrical and drc
-failed; every miss stands in `signoff/pending` with its
-figure, and `runs/second-pass.rst` has the record. The figures below name the
-run that made them.
+The design is **not signed off**. Run third-pass, `make signoff` from a clean
+checkout of commit aa549f3, ended in SIGNOFF FAIL: 24 groups passed, and slack,
+clocks and electrical failed on four items, each in `signoff/pending` with its
+figure and cause (drc failed only on its stale pending row, since removed). The
+kit-update ECO has scripts for the kit and the baseline, and its own stages are
+being written; it has not yet been applied to run third-pass's database.
+`runs/third-pass.rst` has the record.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, func and shift | WNS >= 0 | -18.1 ps on 1 endpoint (`log_ready` to the ring writer's output clock gate) | run second-pass, sign-off |
-| hold at SS, TT and FF | >= 0 | +0.5 ps | run second-pass, sign-off |
-| static IR drop per rail | <= 2.5% | pass on VDD and VSS | run second-pass, sign-off |
-| clock slew, port skew | 60 ps at TT, 50 ps | 73.8 ps on 5 pins; 52.9 ps on 1 of 1,024 port registers | run second-pass, sign-off |
-| slew at pins | 320 ps | 154 pins over at SS, worst 393 ps | run second-pass, sign-off |
-| DRC classes beyond a stock block's | none | M5.W.3, 282 macro stack pads | run second-pass, sign-off |
-| LVS, routing, equivalence, crossings, gate-level simulation | pass | pass | run second-pass, sign-off |
-| SLVT share of cells | <= 32% | 10.28% | run second-pass, `make slvt` |
+| setup at SS 0.63 V 100 C, 5% OCV, func and shift | WNS >= 0 | -6.8 ps on 8 endpoints (`log_ready` to `log_data` D) | run third-pass, sign-off |
+| hold at SS, TT and FF | >= 0 | -10.2, -5.1 and -7.4 ps on scan links | run third-pass, sign-off |
+| static IR drop per rail | <= 2.5% | pass on VDD and VSS | run third-pass, sign-off |
+| clock slew, port skew | 60 ps at TT, 50 ps | 72.2 ps on 3 pins; pass | run third-pass, sign-off |
+| slew at pins | 320 ps | pass | run third-pass, sign-off |
+| port buffers | every port | `scan_out[15]` without one | run third-pass, sign-off |
+| DRC classes beyond a stock block's | none | none | run third-pass, sign-off |
+| LVS, routing, equivalence, crossings, gate-level simulation, power | pass | pass (121.8 mW) | run third-pass, sign-off |
+| SLVT share of cells | <= 32% | 13.17% | run third-pass, `make slvt` |
+| clock skew over every register of `clk` | (own figure) | 96.3 ps at SS, 86.5 ps at TT | run third-pass, `make clock-report` |
 | throughput, two streams on two banks | >= 2000 records per 1000 cycles | 2000, and 2000 with groups with gaps | bench runs test=workload and test=gap_groups |
 | write accepted to recorded in the coalescer | <= 5 cycles | 4 (5 for the second event of a group-crossing record) | `make probes` |
 | same-set forward-and-merge | 1 cycle | 1 | `make probes` |
-| utilization of the L at the floorplan stage | 52% | 51.96% | run second-pass, `make check-floorplan` |
-| placed standard cells | about 50,000 | 54,999 with taps after placement, 62,023 after routing | run second-pass |
-| kit update ECO | no banned cell, <= 20% of cells changed | not started | |
+| utilization of the L at the floorplan stage | 52% | 52.19% | run third-pass, `make check-floorplan` |
+| placed standard cells | about 50,000 | 49,236 after synthesis, 60,185 after routing | run third-pass |
+| kit update ECO | no banned cell, <= 20% of cells changed | not applied; 6.4% of run second-pass's cells are banned | `make eco-baseline`, runs/eco-baseline.rst |
 
-The table is current at commit d989edd: run second-pass used the RTL of 1a2ee57 and
-the flow up to fbf55eb, and the later commits change only the next run's settings
-and the documents.
+The table is current at commit aa549f3, from which run third-pass was built;
+the later commits change only the documents, the pending list and the ECO's
+scripts.
 
-The bench (twelve runs with the chained directed tests), coverage (100% of 892
+The bench (twelve runs with the chained directed tests, one of them the drain on a full ring with a host that reads `CNT_LINES`), coverage (100% of 892
 lines and 341 branches, two exclusions with reasons) and mutants (30 of 30, and
 19 of 20 in control logic, survivor analysed in `runs/verification.rst`) pass
 under `signoff run --only lock,design,bench,coverage,mutants`, which CI runs.
@@ -73,7 +79,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | command | does |
 |---|---|
 | `make test` | the CI test: window cases, `signoff --only lock,design,bench,coverage,mutants`, latency probes, the four-state reset simulation, the flow through placement with its floorplan, constraint and supply checks, and `signoff --early` on the placed database |
-| `make signoff` | every stage to GDS, the project's own checks on the final database, the hand-off views and the whole sign-off run (about two hours) |
+| `make signoff` | every stage to GDS, the project's own checks on the final database, the hand-off views and the whole sign-off run with `--record` (two and a half hours in run third-pass) |
 | `make synth floorplan place` | the flow stage by stage into `build/flow` |
 | `make check-floorplan` | floorplan and scan rules on the placed database (`PLACED_ODB=` for another one) |
 | `make cts global-route detailed-route finish` | the later stages, each from the database of the one before; `detailed-route` ends with the repair on extracted wires |
@@ -84,5 +90,9 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make slvt` | SLVT share of the final database |
 | `make handoff` | GDS, LEF with the L outline (read back), netlist, SPEF, SDC by mode and a Liberty view for each mode and corner, into `build/handoff` |
 | `make macro-paths` | worst paths at the regfile and staging macros, slow corner |
+| `make clock-report STAGE=6_final` | insertion delay and skew of each clock over every register, at SS and TT, by clock-gate branch |
+| `make gate-paths` | worst setup paths from the control inputs to clock-gate enables |
+| `make route-picture` | the picture above, from the final DEF |
+| `make eco-kit eco-banned eco-baseline` | the updated kit into `build/eco/kit`, the banned-instance check, and timing of a routed database with both kits |
 | `make model` | Murphi models (outside CI) |
 | `make cases` | regenerate `tests/cases` from the reference model |
