@@ -110,6 +110,36 @@ an AOI21xp5 of 141 ps before D. The register's own clock branch arrives at
 367 ps, against the 452 ps from which the port budget counts, so the path
 misses by 1.1 ps in the flow and by 6.8 ps at sign-off.
 
+Margin for the kit update
+-------------------------
+
+``make eco-baseline`` on the final database, extracted with the stock and the
+updated rules, mode ``func``, one corner a session (the project's own timing,
+not sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - stock kit
+     - updated kit
+   * - worst path through the XOR and XNOR cells of the forward-and-merge loop (490 cells)
+     - +169.8 ps
+     - +151.8 ps
+   * - worst path through the XOR and XNOR cells of the coalescer compares (1,271 cells)
+     - +90.8 ps
+     - +60.0 ps
+   * - setup WNS
+     - -1.1 ps on 1 endpoint
+     - -19.4 ps on 24 endpoints, 22 in the ring writer
+   * - hold WNS
+     - -10.2 ps on 25 endpoints
+     - -10.3 ps on 21 endpoints
+
+Both loops keep more than the plan's 40 ps under the new capacitance.
+``make eco-banned`` counts 4,446 banned instances among the 60,729 standard
+cells of the database (7.32%, tie cells counted), which is the ECO's work.
+
 Whole sign-off run
 ------------------
 

@@ -41,7 +41,7 @@ being written; it has not yet been applied to run third-pass's database.
 | same-set forward-and-merge | 1 cycle | 1 | `make probes` |
 | utilization of the L at the floorplan stage | 52% | 52.19% | run third-pass, `make check-floorplan` |
 | placed standard cells | about 50,000 | 49,236 after synthesis, 60,185 after routing | run third-pass |
-| kit update ECO | no banned cell, <= 20% of cells changed | not applied; 6.4% of run second-pass's cells are banned | `make eco-baseline`, runs/eco-baseline.rst |
+| kit update ECO | no banned cell, <= 20% of cells changed | not applied; 4,446 banned instances, 7.32% of run third-pass's cells; the XOR loops keep 151.8 and 60.0 ps at SS under the new capacitance | run third-pass, `make eco-banned eco-baseline` |
 
 The table is current at commit aa549f3, from which run third-pass was built;
 the later commits change only the documents, the pending list and the ECO's
