@@ -53,7 +53,7 @@ ECO_RESULTS := $(ECO_WORK)/results/asap7/yawl_dlog/base
 ECO_FROZEN := $(abspath $(ECO_START))
 ECO_SWAP_MARGIN ?= 20
 ECO_SETUP_MARGIN ?= 10
-ECO_ROUTE_ATTEMPTS ?= 3
+ECO_ROUTE_ROUNDS ?= 4
 
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
 # corner. The banned cells join the flow's own dont_use list.
@@ -67,7 +67,7 @@ ECO_STAGES = ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco
   ECO_BANNED=$(CURDIR)/$(ECO_KIT)/banned_cells.txt ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
   ECO_SWAP_ODB=$(ECO_RESULTS)/eco_1_swap.odb ECO_SWAP_LIST=$(ECO_RESULTS)/eco_1_swap.txt \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
-  ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
+  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
 
 .PHONY: eco eco-swap eco-repair eco-route eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
 

@@ -37,7 +37,10 @@ proc report_state {when} {
 report_state before
 
 # slew and capacitance, then setup by threshold voltage, size and buffers, then hold
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# The wire length limit splits the long nets whose far loads miss the slew limit on the extracted
+# wires while the resizer's own estimate, which allows 165 um, still passes them.
+repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN)
 report_state design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup,buffer" \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

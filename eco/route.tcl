@@ -10,10 +10,6 @@ set frozen [[$frozen_db getChip] getBlock]
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# The incremental router follows only the edits made in this session, so it starts before any.
-global_route -start_incremental
-remove_fillers
-
 # cells and nets that differ from the frozen database
 proc connections {net} {
   set pins {}
@@ -26,14 +22,15 @@ proc connections {net} {
   return [lsort $pins]
 }
 
-set new_cells {}
-set resized_cells {}
+set changed_cells [dict create]
+set new_cells 0
 foreach inst [$block getInsts] {
   set old [$frozen findInst [$inst getName]]
   if {$old eq "NULL"} {
-    lappend new_cells $inst
+    dict set changed_cells [$inst getName] $inst
+    incr new_cells
   } elseif {[[$old getMaster] getWidth] != [[$inst getMaster] getWidth]} {
-    lappend resized_cells $inst
+    dict set changed_cells [$inst getName] $inst
   }
 }
 set changed_nets [dict create]
@@ -46,8 +43,50 @@ foreach net [$block getNets] {
     dict set changed_nets [$net getName] $net
   }
 }
-puts "eco route: [llength $new_cells] new cells, [llength $resized_cells] with a new outline,\
+puts "eco route: $new_cells new cells, [expr {[dict size $changed_cells] - $new_cells}] with a new outline,\
   [dict size $changed_nets] nets with new connections"
+
+# Every net on a new or resized cell has new pin shapes.
+dict for {name inst} $changed_cells {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+
+# The incremental router takes the pins as they stand when it starts, and the edits of the stages
+# before were made in other sessions. Their cells are moved aside until it has started, so that
+# their nets count as moved. A changed net without such a cell lends one of its own.
+set lent [dict create]
+dict for {name net} $changed_nets {
+  set cells [lmap pin [$net getITerms] {$pin getInst}]
+  if {[lsearch -exact [lmap inst $cells {dict exists $changed_cells [$inst getName]}] 1] >= 0} {
+    continue
+  }
+  foreach inst $cells {
+    if {![[$inst getMaster] isBlock]} {
+      dict set lent [$inst getName] $inst
+      break
+    }
+  }
+}
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set step [ord::microns_to_dbu 10.0]
+set places [dict create]
+dict for {name inst} [dict merge $changed_cells $lent] {
+  lassign [$inst getLocation] x y
+  dict set places $name [list $inst $x $y]
+  $inst setLocation [expr {$x < $middle ? $x + $step : $x - $step}] $y
+}
+global_route -start_incremental
+dict for {name place} $places {
+  lassign $place inst x y
+  $inst setLocation $x $y
+}
+puts "eco route: [dict size $places] cells moved aside for the incremental router, [dict size $lent] lent by nets"
+remove_fillers
 
 # legalization of the new and resized cells alone
 set locked {}
@@ -57,7 +96,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-foreach inst [concat $new_cells $resized_cells] {
+dict for {name inst} $changed_cells {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
@@ -67,73 +106,98 @@ foreach inst $locked {
 check_placement
 
 set moved 0
-foreach inst [concat $new_cells $resized_cells] {
-  set old [$frozen findInst [$inst getName]]
+dict for {name inst} $changed_cells {
+  set old [$frozen findInst $name]
   if {$old ne "NULL" && [$old getLocation] ne [$inst getLocation]} {
     incr moved
   }
 }
 puts "eco route: $moved resized cells moved by legalization"
 
-# nets to route again
-# Every net on a new or resized cell has new pin shapes. Reconnecting one pin marks a net for the
-# incremental router, which saw neither the repair nor the swaps.
-foreach inst [concat $new_cells $resized_cells] {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
+# global route of the changed nets
+# The router destroys the wires of the nets that it routes again. Destroying them first made it run
+# for over half an hour on one core, against half a minute.
+puts "eco route: [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set wired 0
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-  }
-  set pin [lindex [$net getITerms] 0]
-  if {$pin ne ""} {
-    $pin disconnect
-    $pin connect $net
+    incr wired
   }
 }
-puts "eco route: [dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+puts "eco route: wires of $wired changed nets left by the global router destroyed"
 
 # detailed route
-# The router can stop with DRT-1231 on a pin whose net was not touched but whose access is now
-# blocked. That net's wires are destroyed too and the router runs again.
+# The router can leave markers between new routes and the wires that it read, or stop with DRT-1231
+# on a pin of an untouched net whose access is now blocked. The wires of the nets named are then
+# destroyed and the router runs again.
+proc destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 set route_log $::env(LOG_DIR)/eco_3_detailed_route.log
-for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+for {set round 1} {1} {incr round} {
+  file delete $drc_report
   utl::teeFileBegin $route_log
   set status [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-      -verbose 1
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
   } message]
   utl::teeFileEnd
-  if {$status == 0} {
-    break
-  }
-  set stream [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  if {[llength $pins] == 0 || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} {
-    error "eco route: detailed route failed: $message"
-  }
-  foreach {line name} $pins {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 $slash-1]]
-    set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $slash+1 end]]}]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      error "eco route: no pin $name after DRT-1231"
+
+  if {$status != 0} {
+    set stream [open $route_log]
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    set names {}
+    foreach {line name} $found {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 $slash-1]]
+      set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $slash+1 end]]}]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        lappend names [[$pin getNet] getName]
+      }
     }
-    set wire [[$pin getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[llength $names] == 0} {
+      error "eco route: detailed route failed: $message"
     }
-    puts "eco route: DRT-1231 on $name, wires of [[$pin getNet] getName] destroyed"
+    set what "DRT-1231 on [llength $names] pins"
+  } else {
+    set text ""
+    if {[file exists $drc_report]} {
+      set stream [open $drc_report]
+      set text [read $stream]
+      close $stream
+    }
+    set markers [regexp -all {violation type} $text]
+    puts "eco route: round $round left $markers markers"
+    if {$markers == 0} {
+      break
+    }
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
+    set what "$markers markers"
   }
+
+  if {$round >= $::env(ECO_ROUTE_ROUNDS)} {
+    orfs_write_db $::env(RESULTS_DIR)/eco_3_route-failed.odb
+    error "eco route: $what after $round rounds of detailed route"
+  }
+  puts "eco route: round $round, $what, wires of [destroy_wires $block $names] nets destroyed"
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/eco_3_route-failed.odb
   error "eco route: unrouted nets remain"
 }
 
