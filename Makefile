@@ -3,6 +3,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := build
 SIGNOFF_CONFIG := signoff/yawl_dlog.toml
+ECO_SIGNOFF_CONFIG := signoff/yawl_dlog_eco.toml
 
 RTL := rtl/dlog_pkg.sv $(filter-out rtl/dlog_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(wildcard tb/models/*.sv tb/models/*.v)
@@ -109,7 +110,9 @@ bench:
 early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 8 --out $(BUILD)/signoff/early
 
-# every stage to GDS, the whole sign-off run and the project's own checks; takes hours
+# every stage to GDS, the project's own checks and the whole sign-off run of the frozen design, then
+# the kit-update ECO on its database, the ECO's own checks and views, and the ECO's sign-off run;
+# takes hours
 signoff: check-cases
 	$(MAKE) place
 	$(MAKE) cts
@@ -120,7 +123,15 @@ signoff: check-cases
 	$(MAKE) probes xstate scan-sim slvt handoff macro-paths route-picture
 	$(MAKE) clock-report STAGE=6_final
 	$(MAKE) gate-paths
-	signoff run $(SIGNOFF_CONFIG) -j 12 --record
+	$(MAKE) eco-kit
+	status=0; \
+	$(MAKE) eco > $(BUILD)/eco.log 2>&1 & eco=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
+	wait $$eco || { tail -30 $(BUILD)/eco.log; echo "make signoff: the ECO stopped, see $(BUILD)/eco.log"; exit 1; }; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-handoff; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 12 --record || status=1; \
+	exit $$status
 
 # what CI runs on every landing
 test: check-cases bench probes xstate early

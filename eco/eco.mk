@@ -53,7 +53,9 @@ ECO_RESULTS := $(ECO_WORK)/results/asap7/yawl_dlog/base
 ECO_FROZEN := $(abspath $(ECO_START))
 ECO_SWAP_MARGIN ?= 20
 ECO_SETUP_MARGIN ?= 10
-ECO_ROUTE_ROUNDS ?= 4
+ECO_MAX_WIRE_UM ?= 100
+ECO_ROUTE_ROUNDS ?= 8
+ECO_ROUTE_SCOPE ?= signal
 
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
 # corner. The banned cells join the flow's own dont_use list.
@@ -63,11 +65,11 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules \
   DONT_USE_CELLS="$(FLOW_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt 2>/dev/null)"
 
-ECO_STAGES = ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
+ECO_STAGES = ECO_FLOW_DIR=$(CURDIR)/flow ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
   ECO_BANNED=$(CURDIR)/$(ECO_KIT)/banned_cells.txt ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
   ECO_SWAP_ODB=$(ECO_RESULTS)/eco_1_swap.odb ECO_SWAP_LIST=$(ECO_RESULTS)/eco_1_swap.txt \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
-  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
+  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
 
 .PHONY: eco eco-swap eco-repair eco-route eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
 
@@ -93,7 +95,7 @@ $(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb eco/repair.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_2_repair $(ECO_STAGES)
 
 # legalization of changed cells, incremental global and detailed route, fill
-$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_repair.odb eco/route.tcl
+$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_repair.odb eco/route.tcl flow/incremental_route.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route $(ECO_STAGES)
 
 # final views as the frozen flow writes them, SPEF with the updated rules, GDS bounded by the L

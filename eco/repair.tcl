@@ -45,8 +45,13 @@ report_state design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup,buffer" \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 report_state setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+# Hold repair may not spend setup slack: with -allow_setup_violations, run third-pass's ECO trial
+# ended at -109.7 ps of setup at SS after hold repair. A last setup pass takes what is left.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_state hold
+repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal
+report_state final
 
 report_checks -path_delay max -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1

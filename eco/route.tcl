@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(ECO_FLOW_DIR)/incremental_route.tcl
 read_db $::env(ECO_REPAIR_ODB)
 set block [ord::get_db_block]
 
@@ -128,78 +129,26 @@ dict for {name net} $changed_nets {
 }
 puts "eco route: wires of $wired changed nets left by the global router destroyed"
 
-# detailed route
-# The router can leave markers between new routes and the wires that it read, or stop with DRT-1231
-# on a pin of an untouched net whose access is now blocked. The wires of the nets named are then
-# destroyed and the router runs again.
-proc destroy_wires {block names} {
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
+# With ECO_ROUTE_SCOPE = signal, every signal wire but the clock tree's is destroyed as well and the
+# detailed router routes them again on their kept guides. On run second-pass's database the
+# changed nets alone, routed among the old wires, still had 30,992 markers after the third pass,
+# and three untouched pins had stopped it with DRT-1231 before.
+if {$::env(ECO_ROUTE_SCOPE) eq "signal"} {
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr count
+      incr wired
     }
   }
-  return $count
+  puts "eco route: wires of $wired more signal nets destroyed, guides kept"
+} elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
+  error "eco route: ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not changed or signal"
 }
 
-set route_log $::env(LOG_DIR)/eco_3_detailed_route.log
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-for {set round 1} {1} {incr round} {
-  file delete $drc_report
-  utl::teeFileBegin $route_log
-  set status [catch {
-    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-  } message]
-  utl::teeFileEnd
-
-  if {$status != 0} {
-    set stream [open $route_log]
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    set names {}
-    foreach {line name} $found {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 $slash-1]]
-      set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $slash+1 end]]}]
-      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-        lappend names [[$pin getNet] getName]
-      }
-    }
-    if {[llength $names] == 0} {
-      error "eco route: detailed route failed: $message"
-    }
-    set what "DRT-1231 on [llength $names] pins"
-  } else {
-    set text ""
-    if {[file exists $drc_report]} {
-      set stream [open $drc_report]
-      set text [read $stream]
-      close $stream
-    }
-    set markers [regexp -all {violation type} $text]
-    puts "eco route: round $round left $markers markers"
-    if {$markers == 0} {
-      break
-    }
-    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
-    set what "$markers markers"
-  }
-
-  if {$round >= $::env(ECO_ROUTE_ROUNDS)} {
-    orfs_write_db $::env(RESULTS_DIR)/eco_3_route-failed.odb
-    error "eco route: $what after $round rounds of detailed route"
-  }
-  puts "eco route: round $round, $what, wires of [destroy_wires $block $names] nets destroyed"
-}
-if {![design_is_routed -verbose]} {
-  orfs_write_db $::env(RESULTS_DIR)/eco_3_route-failed.odb
-  error "eco route: unrouted nets remain"
-}
+# detailed route, in rounds
+route_in_rounds $block "eco route" $::env(ECO_ROUTE_ROUNDS) $::env(LOG_DIR)/eco_3_detailed_route.log \
+  $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/eco_3_route-failed.odb
 
 # fill and supply pins
 filler_placement $::env(FILL_CELLS)

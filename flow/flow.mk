@@ -10,7 +10,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place check-floorplan check-constraints flow-ci cts global-route detailed-route route-repair route finish flow-report clock-report gate-paths place-picture route-picture flow-clean
+.PHONY: synth floorplan place check-floorplan check-constraints flow-ci cts global-route detailed-route route-repair route-eco route finish flow-report clock-report gate-paths place-picture route-picture flow-clean
 
 $(FLOW_WORK)/yawl_dlog.sdc: $(FLOW_CONSTRAINTS)
 	mkdir -p $(FLOW_WORK)
@@ -51,6 +51,17 @@ detailed-route:
 route-repair:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl RUN_LOG_NAME_STEM=5_2_route_swap
+	$(MAKE) route-eco
+
+# new and resized cells after detailed routing, with an incremental route of their nets
+# Setup keeps 10 ps: sign-off read the worst setup endpoint 3.2 ps worse than route repair did in
+# run third-pass.
+ROUTE_ECO_SETTINGS := ROUTE_ECO_CLOCK_SLEW_PS=60 ROUTE_ECO_CLOCK_SLEW_MARGIN_PS=10 \
+  ROUTE_ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L ROUTE_ECO_SETUP_MARGIN=10 ROUTE_ECO_HOLD_MARGIN=5 ROUTE_ECO_ROUNDS=6
+
+route-eco:
+	$(ORFS) run NUM_CORES=4 CORNERS=typ RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_2_clock_slew $(ROUTE_ECO_SETTINGS)
+	$(ORFS) run CORNERS="slow typ fast" RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco $(ROUTE_ECO_SETTINGS)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route:

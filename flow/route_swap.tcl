@@ -18,4 +18,4 @@ while {[gets $swaps line] >= 0} {
 close $swaps
 puts "route swap: $count cells"
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_swap.odb

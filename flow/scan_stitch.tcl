@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set band_height [ord::microns_to_dbu 2.16]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set ::port_buffer BUFx2_ASAP7_75t_R
 
 # Flops are ordered by location: a snake through bands 2.16 um high, east on even bands and
 # west on odd ones, from the south end of the chain's strip to its north end.
@@ -60,6 +61,18 @@ proc stitch {index clock chain} {
     odb::dbNet_destroy $tie_net
     set tie_net $next
   }
+
+  # The port is joined after the flow's port buffering, so it gets a buffer of its own at its pin,
+  # as buffer_ports gives every other port. Without it, a chain's end net drove logic and the port.
+  set port_net [odb::dbNet_create $block "scan_out_$index\_port"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "scan_out_$index\_buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $port disconnect
+  $port connect $port_net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 
   puts $report "chain $index clock $clock length [llength $chain]"
   foreach flop $chain {

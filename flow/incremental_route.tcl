@@ -1,0 +1,87 @@
+# Detailed routing of a routed database whose changed nets have lost their wires, in rounds.
+# The router can leave markers between new routes and the wires that it read, or stop with DRT-1231
+# on a pin of an untouched net whose access is now blocked. The wires of the nets named are then
+# destroyed and the router runs again, up to the given number of rounds.
+
+proc destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# the router's arguments as the flow's own detailed route stage gives them
+proc router_arguments {} {
+  set arguments {}
+  foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+      OR_SEED -or_seed OR_K -or_k} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend arguments $flag $::env($variable)
+    }
+  }
+  return $arguments
+}
+
+# prefix names the messages, rounds bounds the router's runs, failed is written when it gives up
+proc route_in_rounds {block prefix rounds route_log drc_report failed} {
+  for {set round 1} {1} {incr round} {
+    file delete $drc_report
+    utl::teeFileBegin $route_log
+    set status [catch {
+      detailed_route -output_drc $drc_report -output_maze [file rootname $drc_report].maze.log \
+        -verbose 1 {*}[router_arguments]
+    } message]
+    utl::teeFileEnd
+
+    if {$status != 0} {
+      set stream [open $route_log]
+      set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+      close $stream
+      set names {}
+      foreach {line name} $found {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 $slash-1]]
+        set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $slash+1 end]]}]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+          lappend names [[$pin getNet] getName]
+        }
+      }
+      if {[llength $names] == 0} {
+        error "$prefix: detailed route failed: $message"
+      }
+      set what "DRT-1231 on [llength $names] pins"
+    } else {
+      set text ""
+      if {[file exists $drc_report]} {
+        set stream [open $drc_report]
+        set text [read $stream]
+        close $stream
+      }
+      set markers [regexp -all {violation type} $text]
+      puts "$prefix: round $round left $markers markers"
+      if {$markers == 0} {
+        break
+      }
+      set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
+      set what "$markers markers"
+    }
+
+    if {$round >= $rounds} {
+      orfs_write_db $failed
+      error "$prefix: $what after $round rounds of detailed route"
+    }
+    puts "$prefix: round $round, $what, wires of [destroy_wires $block $names] nets destroyed"
+  }
+  if {![design_is_routed -verbose]} {
+    orfs_write_db $failed
+    error "$prefix: unrouted nets remain"
+  }
+}

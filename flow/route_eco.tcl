@@ -1,0 +1,138 @@
+# Post-route repair with new and resized cells: clock slew at TT, setup at SS, and hold at SS, TT
+# and FF, on the router's extracted wires. Only the new and resized cells are legalized and only
+# their nets are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_swap.odb 5_1_grt.sdc
+source [file join [file dirname [file normalize [info script]]] incremental_route.tcl]
+set prefix "route eco"
+set block [ord::get_db_block]
+
+# the flow's constraints with the built tree, loop margins included
+set ::clock_tree_built 1
+foreach file $::env(FLOW_SDC_FILES) {
+  source $file
+}
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# The incremental router starts first: it makes global routes the source of the estimates, which
+# then go back to placement, so that the extracted wires count.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# The routed wires keep the extraction of route repair, which ran on the same nets. New nets get
+# the placement estimate.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_state {when} {
+  global prefix
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      puts [format "%s %-6s %-4s %-5s worst %8.1f ps  total %10.1f ps" $prefix $when $corner $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+report_state before
+
+# clock slew at TT
+# The buffers that flow/clock_slew.tcl chose on the extraction at TT go in again, with the same
+# load pins, places and names.
+set stream [open $::env(RESULTS_DIR)/5_2_clock_slew.txt]
+set clock_buffers 0
+while {[gets $stream line] >= 0} {
+  lassign $line name x y names
+  set pins {}
+  foreach pin_name $names {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      error "$prefix: no single pin $pin_name for $name"
+    }
+    lappend pins $pin
+  }
+  insert_buffer -buffer_cell $::env(ROUTE_ECO_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  incr clock_buffers
+}
+close $stream
+puts "$prefix: $clock_buffers clock buffers for slew at TT"
+
+# setup at SS by size and buffers, then hold at every corner without new setup misses
+repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+report_state setup
+repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
+report_state hold
+
+# changed cells and their nets
+set changed_cells [dict create]
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    dict set changed_cells $name $inst
+    incr new_cells
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name $inst
+  }
+}
+set changed_nets [dict create]
+dict for {name inst} $changed_cells {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "$prefix: $new_cells new cells, [expr {[dict size $changed_cells] - $new_cells}] resized,\
+  [dict size $changed_nets] nets to route again"
+
+# legalization of the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+dict for {name inst} $changed_cells {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_eco_congestion.rpt
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+route_in_rounds $block $prefix $::env(ROUTE_ECO_ROUNDS) $::env(LOG_DIR)/5_2_route_eco_drt.log \
+  $::env(REPORTS_DIR)/route_eco_drc.rpt $::env(RESULTS_DIR)/5_2_route_eco-failed.odb
+
+# the list of changes, for the run's record
+set changes [open $::env(RESULTS_DIR)/5_2_route_eco.txt w]
+dict for {name inst} $changed_cells {
+  puts $changes [list $name [expr {[dict exists $masters $name] ? [dict get $masters $name] : "new"}] \
+    [[$inst getMaster] getName]]
+}
+close $changes
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
