@@ -83,7 +83,7 @@ handoff: check-handoff
 	for mode in func shift; do \
 	  files="$(CURDIR)/constraints/$$mode.sdc $(CURDIR)/constraints/interfaces.sdc"; \
 	  $(HANDOFF_RUN) CORNERS=slow HANDOFF_MODE=$$mode HANDOFF_SDC_FILES="$$files" RUN_LOG_NAME_STEM=handoff_$${mode}_sdc; \
-	  for corner in slow fast; do \
+	  for corner in slow typ fast; do \
 	    $(HANDOFF_RUN) CORNERS=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC_FILES="$$files" TIMING_VIEW=1 RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner; \
 	  done; \
 	done

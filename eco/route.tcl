@@ -134,20 +134,13 @@ puts "eco route: wires of $wired changed nets left by the global router destroye
 # changed nets alone, routed among the old wires, still had 30,992 markers after the third pass,
 # and three untouched pins had stopped it with DRT-1231 before.
 if {$::env(ECO_ROUTE_SCOPE) eq "signal"} {
-  set wired 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr wired
-    }
-  }
-  puts "eco route: wires of $wired more signal nets destroyed, guides kept"
+  puts "eco route: wires of [destroy_signal_wires $block] more signal nets destroyed, guides kept"
 } elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
   error "eco route: ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not changed or signal"
 }
 
 # detailed route, in rounds
-route_in_rounds $block "eco route" $::env(ECO_ROUTE_ROUNDS) $::env(LOG_DIR)/eco_3_detailed_route.log \
+route_in_rounds $block "eco route" $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_ROUNDS) $::env(LOG_DIR)/eco_3_detailed_route.log \
   $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/eco_3_route-failed.odb
 
 # fill and supply pins

@@ -30,11 +30,28 @@ proc router_arguments {} {
   return $arguments
 }
 
-# prefix names the messages, rounds bounds the router's runs, failed is written when it gives up
-proc route_in_rounds {block prefix rounds route_log drc_report failed} {
+# Every signal wire but the clock tree's is destroyed, and the router routes those nets again on
+# their guides.
+proc destroy_signal_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# prefix names the messages, rounds bounds the router's runs, failed is written when it gives up.
+# From round widen on, a round that leaves markers destroys every signal wire rather than the
+# marked nets' alone: on run third-pass's database, 1,939 changed nets routed among the old wires
+# stopped at 2,392 markers in the second round, and their marked nets made 13,569 in the third.
+proc route_in_rounds {block prefix rounds widen route_log drc_report failed} {
   for {set round 1} {1} {incr round} {
     file delete $drc_report
-    utl::teeFileBegin $route_log
+    set round_log [file rootname $route_log]_$round.log
+    utl::teeFileBegin $round_log
     set status [catch {
       detailed_route -output_drc $drc_report -output_maze [file rootname $drc_report].maze.log \
         -verbose 1 {*}[router_arguments]
@@ -42,7 +59,7 @@ proc route_in_rounds {block prefix rounds route_log drc_report failed} {
     utl::teeFileEnd
 
     if {$status != 0} {
-      set stream [open $route_log]
+      set stream [open $round_log]
       set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
       close $stream
       set names {}
@@ -78,7 +95,11 @@ proc route_in_rounds {block prefix rounds route_log drc_report failed} {
       orfs_write_db $failed
       error "$prefix: $what after $round rounds of detailed route"
     }
-    puts "$prefix: round $round, $what, wires of [destroy_wires $block $names] nets destroyed"
+    if {$round >= $widen} {
+      puts "$prefix: round $round, $what, wires of [destroy_signal_wires $block] signal nets destroyed"
+    } else {
+      puts "$prefix: round $round, $what, wires of [destroy_wires $block $names] nets destroyed"
+    }
   }
   if {![design_is_routed -verbose]} {
     orfs_write_db $failed

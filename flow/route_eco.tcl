@@ -124,7 +124,13 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-route_in_rounds $block $prefix $::env(ROUTE_ECO_ROUNDS) $::env(LOG_DIR)/5_2_route_eco_drt.log \
+# Many changed nets routed among the old wires did not converge (run route-eco-trial: 1,939 nets
+# stopped at 2,392 markers), so above ROUTE_ECO_SIGNAL_NETS changed nets every signal wire but the
+# clock tree's is destroyed before the first round, and the router routes them all on their guides.
+if {[dict size $changed_nets] > $::env(ROUTE_ECO_SIGNAL_NETS)} {
+  puts "$prefix: wires of [destroy_signal_wires $block] signal nets destroyed, guides kept"
+}
+route_in_rounds $block $prefix $::env(ROUTE_ECO_ROUNDS) $::env(ROUTE_ECO_WIDEN) $::env(LOG_DIR)/5_2_route_eco_drt.log \
   $::env(REPORTS_DIR)/route_eco_drc.rpt $::env(RESULTS_DIR)/5_2_route_eco-failed.odb
 
 # the list of changes, for the run's record
