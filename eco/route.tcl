@@ -90,21 +90,7 @@ puts "eco route: [dict size $places] cells moved aside for the incremental route
 remove_fillers
 
 # legalization of the new and resized cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-dict for {name inst} $changed_cells {
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changed $block $changed_cells
 
 set moved 0
 dict for {name inst} $changed_cells {

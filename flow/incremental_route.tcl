@@ -1,4 +1,4 @@
-# Detailed routing of a routed database whose changed nets have lost their wires, in rounds.
+# Legalization and detailed routing of a routed database whose changed nets have lost their wires, in rounds.
 # The router can leave markers between new routes and the wires that it read, or stop with DRT-1231
 # on a pin of an untouched net whose access is now blocked. The wires of the nets named are then
 # destroyed and the router runs again, up to the given number of rounds.
@@ -28,6 +28,26 @@ proc router_arguments {} {
     }
   }
   return $arguments
+}
+
+# Legalization of the changed cells alone: the others are locked around the detailed placement,
+# so that only new and resized cells move.
+proc legalize_changed {block changed_cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  dict for {name inst} $changed_cells {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
 
 # Every signal wire but the clock tree's is destroyed, and the router routes those nets again on

@@ -102,21 +102,7 @@ puts "$prefix: $new_cells new cells, [expr {[dict size $changed_cells] - $new_ce
   [dict size $changed_nets] nets to route again"
 
 # legalization of the new and resized cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-dict for {name inst} $changed_cells {
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changed $block $changed_cells
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_eco_congestion.rpt
 dict for {name net} $changed_nets {
