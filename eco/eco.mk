@@ -56,6 +56,7 @@ ECO_SETUP_MARGIN ?= 10
 ECO_MAX_WIRE_UM ?= 100
 ECO_ROUTE_ROUNDS ?= 8
 ECO_ROUTE_SCOPE ?= signal
+ECO_ROUTE_END_ITER ?= 20
 
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
 # corner. The banned cells join the flow's own dont_use list.
@@ -69,7 +70,7 @@ ECO_STAGES = ECO_FLOW_DIR=$(CURDIR)/flow ECO_START_ODB=$(ECO_FROZEN)/6_final.odb
   ECO_BANNED=$(CURDIR)/$(ECO_KIT)/banned_cells.txt ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
   ECO_SWAP_ODB=$(ECO_RESULTS)/eco_1_swap.odb ECO_SWAP_LIST=$(ECO_RESULTS)/eco_1_swap.txt \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
-  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
+  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
 
 .PHONY: eco eco-swap eco-repair eco-route eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
 

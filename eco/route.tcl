@@ -126,7 +126,8 @@ if {$::env(ECO_ROUTE_SCOPE) eq "signal"} {
 }
 
 # detailed route, in rounds
-route_in_rounds $block "eco route" $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_ROUNDS) $::env(LOG_DIR)/eco_3_detailed_route.log \
+route_in_rounds $block "eco route" $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_ROUNDS) \
+  $::env(ECO_ROUTE_END_ITER) $::env(LOG_DIR)/eco_3_detailed_route.log \
   $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/eco_3_route-failed.odb
 
 # fill and supply pins

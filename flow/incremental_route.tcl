@@ -64,17 +64,22 @@ proc destroy_signal_wires {block} {
 }
 
 # prefix names the messages, rounds bounds the router's runs, failed is written when it gives up.
-# From round widen on, a round that leaves markers destroys every signal wire rather than the
+# From round widen on, a round that leaves markers (not one stopped by DRT-1231, which names its
+# pin's net) destroys every signal wire rather than the
 # marked nets' alone: on run third-pass's database, 1,939 changed nets routed among the old wires
 # stopped at 2,392 markers in the second round, and their marked nets made 13,569 in the third.
-proc route_in_rounds {block prefix rounds widen route_log drc_report failed} {
+# end_iter, when above 0, ends each run of the router after that many iterations, so that a round
+# stuck on a few markers hands them to the next round: in run route-eco-trial's ECO on run
+# third-pass, the router was down to 8 markers after 20 iterations and still had them 25 later.
+proc route_in_rounds {block prefix rounds widen end_iter route_log drc_report failed} {
+  set limit [expr {$end_iter > 0 ? [list -droute_end_iter $end_iter] : {}}]
   for {set round 1} {1} {incr round} {
     file delete $drc_report
     set round_log [file rootname $route_log]_$round.log
     utl::teeFileBegin $round_log
     set status [catch {
       detailed_route -output_drc $drc_report -output_maze [file rootname $drc_report].maze.log \
-        -verbose 1 {*}[router_arguments]
+        -verbose 1 {*}[router_arguments] {*}$limit
     } message]
     utl::teeFileEnd
 
@@ -115,7 +120,7 @@ proc route_in_rounds {block prefix rounds widen route_log drc_report failed} {
       orfs_write_db $failed
       error "$prefix: $what after $round rounds of detailed route"
     }
-    if {$round >= $widen} {
+    if {$round >= $widen && $status == 0} {
       puts "$prefix: round $round, $what, wires of [destroy_signal_wires $block] signal nets destroyed"
     } else {
       puts "$prefix: round $round, $what, wires of [destroy_wires $block $names] nets destroyed"

@@ -116,7 +116,8 @@ dict for {name net} $changed_nets {
 if {[dict size $changed_nets] > $::env(ROUTE_ECO_SIGNAL_NETS)} {
   puts "$prefix: wires of [destroy_signal_wires $block] signal nets destroyed, guides kept"
 }
-route_in_rounds $block $prefix $::env(ROUTE_ECO_ROUNDS) $::env(ROUTE_ECO_WIDEN) $::env(LOG_DIR)/5_2_route_eco_drt.log \
+route_in_rounds $block $prefix $::env(ROUTE_ECO_ROUNDS) $::env(ROUTE_ECO_WIDEN) \
+  $::env(ROUTE_ECO_END_ITER) $::env(LOG_DIR)/5_2_route_eco_drt.log \
   $::env(REPORTS_DIR)/route_eco_drc.rpt $::env(RESULTS_DIR)/5_2_route_eco-failed.odb
 
 # the list of changes, for the run's record

@@ -79,11 +79,12 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | command | does |
 |---|---|
 | `make test` | the CI test: window cases, `signoff --only lock,design,bench,coverage,mutants`, latency probes, the four-state reset simulation, the flow through placement with its floorplan, constraint and supply checks, and `signoff --early` on the placed database |
-| `make signoff` | every stage to GDS, the project's own checks on the final database, the hand-off views and the whole sign-off run with `--record` (two and a half hours in run third-pass) |
+| `make signoff` | every stage to GDS, the project's own checks on the final database, the hand-off views and the whole sign-off run with `--record`; then the kit-update ECO on that database, its own checks and views, and its sign-off run with `--record` |
 | `make synth floorplan place` | the flow stage by stage into `build/flow` |
 | `make check-floorplan` | floorplan and scan rules on the placed database (`PLACED_ODB=` for another one) |
 | `make cts global-route detailed-route finish` | the later stages, each from the database of the one before; `detailed-route` ends with the repair on extracted wires |
-| `make route-repair` | that repair alone, from the router's database |
+| `make route-repair` | that repair alone, from the router's database, followed by `route-eco` |
+| `make route-eco` | clock buffers for slew at TT, setup repair at SS and hold repair at SS, TT and FF after detailed routing, with only the new and resized cells legalized and their nets routed again |
 | `make probes` | latency probes on the RTL |
 | `make xstate` | four-state reset simulation in Icarus |
 | `make scan-sim` | shift through every scan chain of the final netlist |
@@ -94,5 +95,8 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make gate-paths` | worst setup paths from the control inputs to clock-gate enables |
 | `make route-picture` | the picture above, from the final DEF |
 | `make eco-kit eco-banned eco-baseline` | the updated kit into `build/eco/kit`, the banned-instance check, and timing of a routed database with both kits |
+| `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route, finish), each writing a database into `build/eco/flow` |
+| `make eco-checks` | banned instances, cells changed against the 20% budget, macros and grid unchanged, and SLVT share, on the ECO's database |
+| `make eco-handoff` | the hand-off views of the ECO into `build/eco/handoff` |
 | `make model` | Murphi models (outside CI) |
 | `make cases` | regenerate `tests/cases` from the reference model |
