@@ -69,8 +69,8 @@ proc destroy_signal_wires {block} {
 # marked nets' alone: on run third-pass's database, 1,939 changed nets routed among the old wires
 # stopped at 2,392 markers in the second round, and their marked nets made 13,569 in the third.
 # end_iter, when above 0, ends each run of the router after that many iterations, so that a round
-# stuck on a few markers hands them to the next round: in run route-eco-trial's ECO on run
-# third-pass, the router was down to 8 markers after 20 iterations and still had them 25 later.
+# stuck on a few markers hands them to the next round: in the ECO trial on run third-pass's
+# database, the router still had 8 markers after its 39th iteration, two hours in.
 proc route_in_rounds {block prefix rounds widen end_iter route_log drc_report failed} {
   set limit [expr {$end_iter > 0 ? [list -droute_end_iter $end_iter] : {}}]
   for {set round 1} {1} {incr round} {
