@@ -55,7 +55,7 @@ ECO_SWAP_MARGIN ?= 20
 ECO_SETUP_MARGIN ?= 10
 ECO_MAX_WIRE_UM ?= 100
 ECO_ROUTE_ROUNDS ?= 8
-ECO_ROUTE_SCOPE ?= signal
+ECO_ROUTE_SCOPE ?= all
 ECO_ROUTE_END_ITER ?= 20
 
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every

@@ -115,14 +115,14 @@ dict for {name net} $changed_nets {
 }
 puts "eco route: wires of $wired changed nets left by the global router destroyed"
 
-# With ECO_ROUTE_SCOPE = signal, every signal wire but the clock tree's is destroyed as well and the
-# detailed router routes them again on their kept guides. On run second-pass's database the
-# changed nets alone, routed among the old wires, still had 30,992 markers after the third pass,
-# and three untouched pins had stopped it with DRT-1231 before.
-if {$::env(ECO_ROUTE_SCOPE) eq "signal"} {
-  puts "eco route: wires of [destroy_signal_wires $block] more signal nets destroyed, guides kept"
+# With ECO_ROUTE_SCOPE = all, every wire but the supply's is destroyed as well and the detailed
+# router routes the whole design again on its guides. On run second-pass's database the changed
+# nets alone, routed among the old wires, still had 30,992 markers after the third pass, and three
+# untouched pins had stopped it with DRT-1231 before.
+if {$::env(ECO_ROUTE_SCOPE) eq "all"} {
+  puts "eco route: wires of [destroy_routed_wires $block] nets destroyed, guides kept"
 } elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
-  error "eco route: ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not changed or signal"
+  error "eco route: ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not changed or all"
 }
 
 # detailed route, in rounds

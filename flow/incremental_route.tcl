@@ -50,12 +50,14 @@ proc legalize_changed {block changed_cells} {
   check_placement
 }
 
-# Every signal wire but the clock tree's is destroyed, and the router routes those nets again on
-# their guides.
-proc destroy_signal_wires {block} {
+# Every wire but the supply's is destroyed, and the router routes all nets again on their guides,
+# the clock tree's included. In run fourth-pass a round that destroyed the signal wires alone, and
+# so kept the clock tree's, stopped at 703 markers (shorts and spacing on M2 to M6) from which the
+# router's last iterations took no time, as if they lay on shapes that it could not move.
+proc destroy_routed_wires {block} {
   set count 0
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
@@ -65,8 +67,7 @@ proc destroy_signal_wires {block} {
 
 # prefix names the messages, rounds bounds the router's runs, failed is written when it gives up.
 # From round widen on, a round that leaves markers (not one stopped by DRT-1231, which names its
-# pin's net) destroys every signal wire rather than the
-# marked nets' alone: on run third-pass's database, 1,939 changed nets routed among the old wires
+# pin's net) destroys every wire rather than the marked nets' alone: on run third-pass's database, 1,939 changed nets routed among the old wires
 # stopped at 2,392 markers in the second round, and their marked nets made 13,569 in the third.
 # end_iter, when above 0, ends each run of the router after that many iterations, so that a round
 # stuck on a few markers hands them to the next round: in the ECO trial on run third-pass's
@@ -121,7 +122,7 @@ proc route_in_rounds {block prefix rounds widen end_iter route_log drc_report fa
       error "$prefix: $what after $round rounds of detailed route"
     }
     if {$round >= $widen && $status == 0} {
-      puts "$prefix: round $round, $what, wires of [destroy_signal_wires $block] signal nets destroyed"
+      puts "$prefix: round $round, $what, wires of [destroy_routed_wires $block] nets destroyed"
     } else {
       puts "$prefix: round $round, $what, wires of [destroy_wires $block $names] nets destroyed"
     }

@@ -110,11 +110,14 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# Many changed nets routed among the old wires did not converge (run route-eco-trial: 1,939 nets
-# stopped at 2,392 markers), so above ROUTE_ECO_SIGNAL_NETS changed nets every signal wire but the
-# clock tree's is destroyed before the first round, and the router routes them all on their guides.
-if {[dict size $changed_nets] > $::env(ROUTE_ECO_SIGNAL_NETS)} {
-  puts "$prefix: wires of [destroy_signal_wires $block] signal nets destroyed, guides kept"
+# With ROUTE_ECO_SCOPE = all, every wire but the supply's is destroyed before the first round and
+# the router routes the whole design again on its guides. Changed nets routed among the old wires
+# did not converge in run route-eco-trial (1,939 nets stopped at 2,392 markers), and in run
+# fourth-pass 117 of them stopped twice with DRT-1231 on untouched pins next to new cells.
+if {$::env(ROUTE_ECO_SCOPE) eq "all"} {
+  puts "$prefix: wires of [destroy_routed_wires $block] nets destroyed, guides kept"
+} elseif {$::env(ROUTE_ECO_SCOPE) ne "changed"} {
+  error "$prefix: ROUTE_ECO_SCOPE is $::env(ROUTE_ECO_SCOPE), not all or changed"
 }
 route_in_rounds $block $prefix $::env(ROUTE_ECO_ROUNDS) $::env(ROUTE_ECO_WIDEN) \
   $::env(ROUTE_ECO_END_ITER) $::env(LOG_DIR)/5_2_route_eco_drt.log \
