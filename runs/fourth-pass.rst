@@ -2,10 +2,13 @@ Run fourth-pass
 ===============
 
 Run fourth-pass is ``make signoff`` from a clean checkout of commit 78b4fcc, at
-8 threads, into which the commits up to e0f91ac were pulled while global
-routing ran; they touch only the post-route stage's routing rounds, the ECO's
-routing and the hand-off corners, which ran later. The RTL is that of commit
-855dce0, as in run third-pass. What changed against run third-pass, each with
+8 threads. Later commits were pulled into the checkout before the stages that
+they touch ran: those up to e0f91ac (routing rounds of the post-route stage,
+ECO routing, a hand-off view at TT) during global routing, and 8aea21c during
+the post-route stage, which had stopped. From the post-route stage on, the
+recipe's remaining commands ran from 8aea21c, by hand in the same order, with
+the ECO started as soon as the final database existed. The RTL is that of
+commit 855dce0, as in run third-pass. What changed against run third-pass, each with
 its cause (runs/route-eco-trial.rst has the trial that found them):
 
 - ``flow/margins.sdc`` keeps the clock's 8 ps of hold uncertainty on the loop
@@ -39,13 +42,16 @@ Stages
      - 380 delay buffers in eight rounds; register arrivals at SS on global routes from 391.9 to 609.5 ps before and from 470.1 to 603.1 ps after (median 493.0 ps)
    * - global route and repair
      - 38
-     - hold repaired for 8,045 endpoints under the 10 ps margin, 8,045 against run third-pass's 5,734 now that the loop registers keep their hold uncertainty
+     - no overflow; hold repair found 8,045 endpoints under its 10 ps margin (5,734 in run third-pass), since the loop registers now keep their hold uncertainty
    * - detailed route
      - 33
      - 0 markers
    * - route repair
      - 3
      - before: setup -64.2 ps at SS, hold -32.2 ps at SS and -52.1 ps at FF; after 129 threshold-voltage swaps: setup +0.4 ps, hold -9.7 ps at SS and -45.7 ps at FF
-   * - post-route stage
-     - FILL
-     - one clock buffer (worst register clock pin at TT from 63.0 to 43.4 ps); setup repair at SS to +8.8 ps; hold repair to +9.0, +6.5 and +5.0 ps at SS, TT and FF; 37 new and 15 resized cells, 116 nets routed again
+   * - post-route stage, first try (commit 101ce0c)
+     - 74
+     - one clock buffer (worst register clock pin at TT from 63.0 to 43.4 ps); setup repair at SS to +8.8 ps; hold repair to +9.0, +6.5 and +5.0 ps at SS, TT and FF; 37 new and 15 resized cells, 116 nets to route again. The router stopped twice with DRT-1231 on untouched pins; the third round, with every signal wire destroyed and the clock wires kept, ended at 703 markers, and the fourth was stopped
+   * - post-route stage, again (commit 8aea21c)
+     - 46
+     - the same repairs; every wire but the supply's destroyed, one router run of 39 minutes to 0 markers

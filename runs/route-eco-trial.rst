@@ -70,5 +70,41 @@ DRT-1231 on ``filter_bank0.written_state[16]/SE``; with that net's wires
 destroyed too, the second round ended at 2,392 markers and did not move. A
 third round with the wires of the 1,350 marked nets destroyed started at
 13,569 markers (shorts and end-of-line spacing on M2 to M6) and was stopped.
-``flow/incremental_route.tcl`` therefore destroys every signal wire, keeping
-the clock tree's and the guides, from the second round on (``ROUTE_ECO_WIDEN``).
+Run fourth-pass then met the same on far fewer nets (see its record), and the
+post-route stage and the ECO's route now destroy every wire but the supply's
+before their first round and route the whole design again on its guides
+(``ROUTE_ECO_SCOPE`` and ``ECO_ROUTE_SCOPE`` = ``all``).
+
+The ECO on run third-pass's database
+------------------------------------
+
+The ECO's stages ran on run third-pass's final database with the updated kit.
+Swap and repair (``make eco-repair``), at SS and FF with the extraction of the
+updated rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS
+     - hold WNS at SS / FF
+   * - after the swaps
+     - -34.9 ps
+     - -10.3 / -7.2 ps
+   * - slew and capacitance repair
+     - -51.0 ps
+     - -10.3 / -10.4 ps
+   * - setup repair
+     - +10.2 ps
+     - -10.3 / -10.4 ps
+   * - hold repair with ``-allow_setup_violations``
+     - -109.7 ps
+     - +10.1 / +10.0 ps
+   * - hold repair without it (the ECO's script now)
+     - +10.2 ps
+     - +10.1 / +10.0 ps
+
+A first route stage that kept every wire but the signal nets' ran the router
+for two hours; it was still at 8 markers after its 39th iteration and was
+stopped. The route stage now destroys the clock wires too and ends each
+router run after 20 iterations (``ECO_ROUTE_END_ITER``).
