@@ -110,7 +110,8 @@ leaves ``scan_in`` unused. A chip simulation on RTL sees no scan path, and
 chip scan tests need the netlist. In run trial-place each ``clk`` chain holds
 764 or 765 flops and the ``ring_clk`` chain 841. In run second-pass, the
 frozen design's layout, each ``clk`` chain holds 799 or 800 flops and the
-``ring_clk`` chain 842, and run third-pass has the same lengths.
+``ring_clk`` chain 842, and runs third-pass and fourth-pass have the same
+lengths. Each ``scan_out`` port is driven by a buffer of its own.
 
 Supply
 ======
@@ -124,8 +125,9 @@ intervals of no more than 20 um, which keeps the drop along a strap under
 0.5 mV at the block's average current density. A strap fed only at its ends
 would drop about 24 mV.
 
-In run third-pass the block's own static drop was 16.7 mV (2.38%) on the worst
-rail and 14.5 mV (2.07%) on the other, both at regfiles of bank 1, against the
+In run fourth-pass, as in run third-pass, the block's own static drop was
+16.7 mV (2.38%) on the worst rail (VSS) and 14.5 mV (2.07%) on the other, both
+at regfiles of bank 1, against the
 block's limit of 2.5%. The chip's budget for its grid above the straps is what
 remains of its total after these figures.
 
@@ -133,8 +135,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views below from the final database into
-``build/handoff``. They were built for run third-pass, which is not signed
-off (see the README), and the ECO's views do not exist yet. The timing views
+``build/handoff``. They were built for run fourth-pass, which is not signed
+off (see the README). ``make eco-handoff`` builds the same views of the
+kit-update ECO into ``build/eco/handoff``; the ECO has not yet reached its
+final database, so they do not exist yet. The timing views
 rest on the macros' typical-only models, so their macro arcs are estimates. Each timing view
 is written in a session with one corner loaded, and without the input
 driving cell, which the chip's netlist supplies.
@@ -144,8 +148,23 @@ view           content
 =============  ==============================================================
 GDS            layout, with the L as its boundary
 LEF            L outline as an OVERLAP polygon, pins, obstructions inside the L
-Liberty        timing model for each mode at SS and at FF
+Liberty        timing model for each mode at SS, TT and FF
 netlist        Verilog netlist with the scan chains
 SPEF           extracted parasitics, one set of rules for all corners
 SDC            constraints of the functional and shift modes
 =============  ==============================================================
+
+What the ECO changes
+====================
+
+The kit update bans XOR2xp5 and XNOR2xp5 in every threshold voltage and every
+SLVT cell with four or more inputs, and adds 10% to the capacitance of M1 to
+M4. The ECO is written to keep the macros, pins, outline and the M8/M9 grid
+of the frozen design, so that the LEF's outline, pins and supply straps and
+the chip's floorplan stay as they are; its own checks of that have not run
+yet. On run fourth-pass's database it swapped
+4,380 banned instances for permitted cells of the same function and, with
+its repairs, changed 3,784 cells before routing (630 new, 3,154 resized). Its
+routed database, timing views and sign-off run do not exist yet, so the chip
+should take the frozen design's views until they do.
+

@@ -98,3 +98,23 @@ A dash means the run did not reach the stage that gives the figure.
      - none beyond a stock block's; router 0 markers
      - 9,109
      - third-pass.rst
+   * - route-eco-trial
+     - 78b4fcc to 8aea21c on run third-pass's database
+     - post-route stage and ECO stages, routing stopped
+     - +3.3 (flow's view)
+     - 0
+     - +5.3 at SS, +5.0 at FF (flow's view)
+     - \-
+     - 2,392 router markers, stopped
+     - \-
+     - route-eco-trial.rst
+   * - fourth-pass
+     - 78b4fcc, then e0f91ac and 8aea21c pulled in; ``make signoff`` from a clean checkout; RTL 855dce0
+     - whole sign-off on the GDS; ECO in its route stage
+     - -6.8
+     - -41.4
+     - +7.3 at SS, +4.9 at FF
+     - 0
+     - none beyond a stock block's; router 0 markers
+     - 9,351
+     - fourth-pass.rst

@@ -8,7 +8,7 @@ line, to a host ring. The block is one flat level, `yawl_dlog`, in ASAP7 at
 1.0 GHz, with ten SRAM macros and about 50,000 placed standard cells. The chip
 instantiates it twice.
 
-![routed design of run third-pass, units in colour](runs/third-pass-route.png)
+![routed design of run fourth-pass, units in colour](runs/fourth-pass-route.png)
 
 The RTL was frozen at commit 1a2ee57, with the outline of run second-pass: a die
 of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
@@ -16,36 +16,39 @@ of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
 as its reason, at commit 855dce0: `log_ready` and the record ports no longer
 reach a clock-gate enable (doc/spec.rst, RTL freeze). The outline did not change.
 
-The design is **not signed off**. Run third-pass, `make signoff` from a clean
-checkout of commit aa549f3, ended in SIGNOFF FAIL: 24 groups passed, and slack,
-clocks and electrical failed on four items, each in `signoff/pending` with its
-figure and cause (drc failed only on its stale pending row, since removed). The
-kit-update ECO has scripts for the kit and the baseline, and its own stages are
-being written; it has not yet been applied to run third-pass's database.
-`runs/third-pass.rst` has the record.
+The design is **not signed off**. Run fourth-pass, `make signoff` from a clean
+checkout of commit 78b4fcc with later flow commits pulled in before the stages
+they touch (up to 8aea21c; `runs/fourth-pass.rst` says which), ended in
+SIGNOFF OPEN: 26 groups passed, and slack and clocks are open on the two rows
+of `signoff/pending`. Both misses lie on the ring writer's output register,
+whose clock branch arrives about 70 to 85 ps before the port registers' mean:
+setup from `log_ready` (-6.8 ps, three attempts made) and port skew (68.1 ps
+against 50, two attempts, since it passed in run third-pass). The hold, clock
+slew and port buffer misses of run third-pass are fixed at their causes. The
+kit-update ECO ran on this database up to its route stage; it has no routed
+database, checks, views or sign-off run yet, so there is no release 1.0.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, func and shift | WNS >= 0 | -6.8 ps on 8 endpoints (`log_ready` to `log_data` D) | run third-pass, sign-off |
-| hold at SS, TT and FF | >= 0 | -10.2, -5.1 and -7.4 ps on scan links | run third-pass, sign-off |
-| static IR drop per rail | <= 2.5% | pass on VDD and VSS | run third-pass, sign-off |
-| clock slew, port skew | 60 ps at TT, 50 ps | 72.2 ps on 3 pins; pass | run third-pass, sign-off |
-| slew at pins | 320 ps | pass | run third-pass, sign-off |
-| port buffers | every port | `scan_out[15]` without one | run third-pass, sign-off |
-| DRC classes beyond a stock block's | none | none | run third-pass, sign-off |
-| LVS, routing, equivalence, crossings, gate-level simulation, power | pass | pass (121.8 mW) | run third-pass, sign-off |
-| SLVT share of cells | <= 32% | 13.17% | run third-pass, `make slvt` |
-| clock skew over every register of `clk` | (own figure) | 96.3 ps at SS, 86.5 ps at TT | run third-pass, `make clock-report` |
+| setup at SS 0.63 V 100 C, 5% OCV, func and shift | WNS >= 0 | -6.8 ps on 23 endpoints (`log_ready` to `log_data` D), TNS -41.4 ps; shift +116.4 ps | run fourth-pass, sign-off |
+| hold at SS, TT and FF | >= 0 | +7.3, +7.0 and +4.9 ps | run fourth-pass, sign-off |
+| static IR drop per rail | <= 2.5% | 2.38% (16.7 mV) on VSS, 2.07% on VDD | run fourth-pass, sign-off |
+| clock slew at TT, port skew | 60 ps, 50 ps | 43.0 ps; 68.1 ps at SS on 58 output-register bits | run fourth-pass, sign-off |
+| slew at pins, port buffers | 320 ps, every port | pass | run fourth-pass, sign-off |
+| DRC classes beyond a stock block's | none | none | run fourth-pass, sign-off |
+| LVS, routing, equivalence, crossings, gate-level simulation, power | pass | pass (121.8 mW) | run fourth-pass, sign-off |
+| SLVT share of cells | <= 32% | 12.36% | run fourth-pass, `make slvt` |
+| clock skew over every register of `clk` | (own figure) | 159.5 ps at SS, 118.6 ps at TT | run fourth-pass, `make clock-report` |
 | throughput, two streams on two banks | >= 2000 records per 1000 cycles | 2000, and 2000 with groups with gaps | bench runs test=workload and test=gap_groups |
 | write accepted to recorded in the coalescer | <= 5 cycles | 4 (5 for the second event of a group-crossing record) | `make probes` |
 | same-set forward-and-merge | 1 cycle | 1 | `make probes` |
-| utilization of the L at the floorplan stage | 52% | 52.19% | run third-pass, `make check-floorplan` |
-| placed standard cells | about 50,000 | 49,236 after synthesis, 60,185 after routing | run third-pass |
-| kit update ECO | no banned cell, <= 20% of cells changed | not applied; 4,446 banned instances, 7.32% of run third-pass's cells; the XOR loops keep 151.8 and 60.0 ps at SS under the new capacitance | run third-pass, `make eco-banned eco-baseline` |
+| utilization of the L at the floorplan stage | 52% | 52.19% | run fourth-pass, `make check-floorplan` |
+| placed standard cells | about 50,000 | 49,236 after synthesis, 63,177 after routing (taps and fill aside) | run fourth-pass |
+| kit update ECO | no banned cell, <= 20% of cells changed | not finished; 4,380 banned instances swapped and 3,784 cells changed (about 6%) before routing, setup -8.2 ps at SS after its repair | run fourth-pass, `make eco` (stages swap and repair) |
 
-The table is current at commit aa549f3, from which run third-pass was built;
-the later commits change only the documents, the pending list and the ECO's
-scripts.
+The table is current at commit 8aea21c, from which run fourth-pass's later
+stages ran; the commits after it change only the documents and the pending
+list.
 
 The bench (twelve runs with the chained directed tests, one of them the drain on a full ring with a host that reads `CNT_LINES`), coverage (100% of 892
 lines and 341 branches, two exclusions with reasons) and mutants (30 of 30, and
