@@ -1,6 +1,6 @@
-# Post-route repair with new and resized cells: clock slew at TT, setup at SS, and hold at SS, TT
-# and FF, on the router's extracted wires. Only the new and resized cells are legalized and only
-# their nets are routed again.
+# Post-route repair with new and resized cells: clock slew at TT, the port registers' clock skew at
+# SS, setup at SS, and hold at SS, TT and FF, on the router's extracted wires. Only the new and
+# resized cells are legalized and only their nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_swap.odb 5_1_grt.sdc
 source [file join [file dirname [file normalize [info script]]] incremental_route.tcl]
@@ -69,6 +69,14 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 puts "$prefix: $clock_buffers clock buffers for slew at TT"
+
+# port registers of clk within the sign-off's skew window at SS, by delay buffers on early branches;
+# clock and scan ports start or end no data path that sign-off times in mode func
+source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
+set trim_buffers [trim_clock clk {^(clk|ring_clk|scan_.*)$} $::env(ROUTE_ECO_TRIM_PERCENTILE) \
+  [expr {$::env(ROUTE_ECO_TRIM_DELAY_PS) * 1e-12}] $::env(ROUTE_ECO_TRIM_BUFFER) 4]
+puts "$prefix: $trim_buffers clock buffers for the port registers' skew at SS"
+report_state trim
 
 # setup at SS by size and buffers, then hold at every corner without new setup misses
 repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
