@@ -56,12 +56,14 @@ ECO_SETUP_MARGIN ?= 10
 ECO_MAX_WIRE_UM ?= 100
 ECO_ROUTE_ROUNDS ?= 8
 ECO_ROUTE_SCOPE ?= all
-ECO_ROUTE_END_ITER ?= 20
+# The router runs to its own end: on run fourth-pass's database, runs cut at 20 iterations left 20
+# markers and then 38, while the post-route stage's run of the whole design ended at 0.
+ECO_ROUTE_END_ITER ?= 0
 
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
 # corner. The banned cells join the flow's own dont_use list.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=6 \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=8 \
   LIB_DIR=$(CURDIR)/$(ECO_KIT)/lib LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC.tcl \
   RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules \
   DONT_USE_CELLS="$(FLOW_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt 2>/dev/null)"

@@ -87,7 +87,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make check-floorplan` | floorplan and scan rules on the placed database (`PLACED_ODB=` for another one) |
 | `make cts global-route detailed-route finish` | the later stages, each from the database of the one before; `detailed-route` ends with the repair on extracted wires |
 | `make route-repair` | that repair alone, from the router's database, followed by `route-eco` |
-| `make route-eco` | clock buffers for slew at TT, setup repair at SS and hold repair at SS, TT and FF after detailed routing, with only the new and resized cells legalized and their nets routed again |
+| `make route-eco` | clock buffers for slew at TT, delay buffers on the early clock branches of the port registers of `clk` at SS, setup repair at SS and hold repair at SS, TT and FF after detailed routing, with only the new and resized cells legalized and their nets routed again |
 | `make probes` | latency probes on the RTL |
 | `make xstate` | four-state reset simulation in Icarus |
 | `make scan-sim` | shift through every scan chain of the final netlist |
