@@ -110,7 +110,7 @@ leaves ``scan_in`` unused. A chip simulation on RTL sees no scan path, and
 chip scan tests need the netlist. In run trial-place each ``clk`` chain holds
 764 or 765 flops and the ``ring_clk`` chain 841. In run second-pass, the
 frozen design's layout, each ``clk`` chain holds 799 or 800 flops and the
-``ring_clk`` chain 842, and runs third-pass and fourth-pass have the same
+``ring_clk`` chain 842, and runs third-pass to fifth-pass have the same
 lengths. Each ``scan_out`` port is driven by a buffer of its own.
 
 Supply
@@ -125,20 +125,24 @@ intervals of no more than 20 um, which keeps the drop along a strap under
 0.5 mV at the block's average current density. A strap fed only at its ends
 would drop about 24 mV.
 
-In run fourth-pass, as in run third-pass, the block's own static drop was
-16.7 mV (2.38%) on the worst rail (VSS) and 14.5 mV (2.07%) on the other, both
-at regfiles of bank 1, against the
-block's limit of 2.5%. The chip's budget for its grid above the straps is what
+In run fifth-pass, as in runs third-pass and fourth-pass, the block's own
+static drop was 16.7 mV (2.38%) on the worst rail (VSS), at regfiles of bank
+1, against the block's limit of 2.5%. The chip's budget for its grid above the straps is what
 remains of its total after these figures.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views below from the final database into
-``build/handoff``. They were built for run fourth-pass, which is not signed
-off (see the README). ``make eco-handoff`` builds the same views of the
+``build/handoff``. They were built for run fifth-pass, whose frozen design is
+signed off (see the README). ``make eco-handoff`` builds the same views of the
 kit-update ECO into ``build/eco/handoff``; the ECO has not yet reached its
-final database, so they do not exist yet. The timing views
+final database, so they do not exist yet.
+
+Hold at FF inside the block has +1.0 ps at sign-off in run fifth-pass, and
++4.1 ps at TT. The margin is small, so the chip should check hold on the paths
+through the block's ports with the block's netlist and SPEF as well as with its
+timing views. The timing views
 rest on the macros' typical-only models, so their macro arcs are estimates. Each timing view
 is written in a session with one corner loaded, and without the input
 driving cell, which the chip's netlist supplies.
@@ -161,10 +165,11 @@ The kit update bans XOR2xp5 and XNOR2xp5 in every threshold voltage and every
 SLVT cell with four or more inputs, and adds 10% to the capacitance of M1 to
 M4. The ECO is written to keep the macros, pins, outline and the M8/M9 grid
 of the frozen design, so that the LEF's outline, pins and supply straps and
-the chip's floorplan stay as they are; its own checks of that have not run
-yet. On run fourth-pass's database it swapped
-4,380 banned instances for permitted cells of the same function and, with
-its repairs, changed 3,784 cells before routing (630 new, 3,154 resized). Its
-routed database, timing views and sign-off run do not exist yet, so the chip
-should take the frozen design's views until they do.
+the chip's floorplan stay as they are; its own checks of that passed on the
+repaired database before routing and have not run on a routed one. On run fifth-pass's database it swapped 4,380
+banned instances for permitted cells of the same function and, with its
+repairs, changed 5,060 cells before routing (646 new, 4,414 resized, 8.00% of
+the standard cells), with setup at -0.7 ps at SS under the new capacitance on
+one endpoint. Its routed database, timing views and sign-off run do not exist
+yet, so the chip should take the frozen design's views until they do.
 

@@ -118,3 +118,23 @@ A dash means the run did not reach the stage that gives the figure.
      - none beyond a stock block's; router 0 markers
      - 9,351
      - fourth-pass.rst
+   * - clock-trim-trial
+     - 2867794 on run fourth-pass's databases
+     - post-route stage up to its clock trim, no database written
+     - +2.1 (flow's view)
+     - 0
+     - -23.4 at SS, -45.7 at FF (flow's view, before hold repair)
+     - \-
+     - \-
+     - \-
+     - clock-trim-trial.rst
+   * - fifth-pass
+     - 05fcd34, ``make signoff`` from a clean checkout (6fe759c pulled in for the ECO); RTL 855dce0
+     - whole sign-off on the GDS, SIGNOFF PASS; ECO in its route stage
+     - +14.5
+     - 0
+     - +9.0 at SS, +1.0 at FF
+     - 0
+     - none beyond a stock block's; router 0 markers
+     - 9,360
+     - fifth-pass.rst

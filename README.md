@@ -8,7 +8,7 @@ line, to a host ring. The block is one flat level, `yawl_dlog`, in ASAP7 at
 1.0 GHz, with ten SRAM macros and about 50,000 placed standard cells. The chip
 instantiates it twice.
 
-![routed design of run fourth-pass, units in colour](runs/fourth-pass-route.png)
+![routed design of run fifth-pass, units in colour](runs/fifth-pass-route.png)
 
 The RTL was frozen at commit 1a2ee57, with the outline of run second-pass: a die
 of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
@@ -16,39 +16,39 @@ of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
 as its reason, at commit 855dce0: `log_ready` and the record ports no longer
 reach a clock-gate enable (doc/spec.rst, RTL freeze). The outline did not change.
 
-The design is **not signed off**. Run fourth-pass, `make signoff` from a clean
-checkout of commit 78b4fcc with later flow commits pulled in before the stages
-they touch (up to 8aea21c; `runs/fourth-pass.rst` says which), ended in
-SIGNOFF OPEN: 26 groups passed, and slack and clocks are open on the two rows
-of `signoff/pending`. Both misses lie on the ring writer's output register,
-whose clock branch arrives about 70 to 85 ps before the port registers' mean:
-setup from `log_ready` (-6.8 ps, three attempts made) and port skew (68.1 ps
-against 50, two attempts, since it passed in run third-pass). The hold, clock
-slew and port buffer misses of run third-pass are fixed at their causes. The
-kit-update ECO ran on this database up to its route stage; it has no routed
-database, checks, views or sign-off run yet, so there is no release 1.0.
+The frozen design is **signed off**. Run fifth-pass, `make signoff` from a
+clean checkout of commit 05fcd34, ended in `SIGNOFF PASS yawl_dlog: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
+no pending row (there is no `signoff/pending`), and the project's own checks passed on its database
+(`runs/fifth-pass.rst`). Commit 6fe759c, which changes only the ECO's router
+settings and documents, was pulled into that checkout before the ECO started.
+
+The kit-update ECO is **not finished**, so there is no release 1.0. In run
+fifth-pass it swapped every banned instance and repaired the design before
+routing (8.00% of the cells changed, setup -0.7 ps at SS on one endpoint under
+the new capacitance); its routed database, views and sign-off run
+(`signoff/yawl_dlog_eco.toml`) do not exist yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, func and shift | WNS >= 0 | -6.8 ps on 23 endpoints (`log_ready` to `log_data` D), TNS -41.4 ps; shift +116.4 ps | run fourth-pass, sign-off |
-| hold at SS, TT and FF | >= 0 | +7.3, +7.0 and +4.9 ps | run fourth-pass, sign-off |
-| static IR drop per rail | <= 2.5% | 2.38% (16.7 mV) on VSS, 2.07% on VDD | run fourth-pass, sign-off |
-| clock slew at TT, port skew | 60 ps, 50 ps | 43.0 ps; 68.1 ps at SS on 58 output-register bits | run fourth-pass, sign-off |
-| slew at pins, port buffers | 320 ps, every port | pass | run fourth-pass, sign-off |
-| DRC classes beyond a stock block's | none | none | run fourth-pass, sign-off |
-| LVS, routing, equivalence, crossings, gate-level simulation, power | pass | pass (121.8 mW) | run fourth-pass, sign-off |
-| SLVT share of cells | <= 32% | 12.36% | run fourth-pass, `make slvt` |
-| clock skew over every register of `clk` | (own figure) | 159.5 ps at SS, 118.6 ps at TT | run fourth-pass, `make clock-report` |
+| setup at SS 0.63 V 100 C, 5% OCV, func and shift | WNS >= 0 | +14.5 ps in func (`log_ready` to `log_data` D), +117.9 ps in shift | run fifth-pass, sign-off |
+| hold at SS, TT and FF | >= 0 | +9.0, +4.1 and +1.0 ps | run fifth-pass, sign-off |
+| static IR drop per rail | <= 2.5% | 2.38% (16.7 mV) on VSS | run fifth-pass, sign-off |
+| clock slew at TT, port skew | 60 ps, 50 ps | 42.3 ps; 22.2 ps at SS | run fifth-pass, sign-off |
+| slew at pins, port buffers | 320 ps, every port | pass | run fifth-pass, sign-off |
+| DRC classes beyond a stock block's | none | none | run fifth-pass, sign-off |
+| LVS, routing, equivalence, crossings, gate-level simulation, power | pass | pass (121.9 mW) | run fifth-pass, sign-off |
+| SLVT share of cells | <= 32% | 12.34% | run fifth-pass, `make slvt` |
+| clock skew over every register of `clk` | (own figure) | 118.8 ps at SS, 89.9 ps at TT | run fifth-pass, `make clock-report` |
 | throughput, two streams on two banks | >= 2000 records per 1000 cycles | 2000, and 2000 with groups with gaps | bench runs test=workload and test=gap_groups |
 | write accepted to recorded in the coalescer | <= 5 cycles | 4 (5 for the second event of a group-crossing record) | `make probes` |
 | same-set forward-and-merge | 1 cycle | 1 | `make probes` |
-| utilization of the L at the floorplan stage | 52% | 52.19% | run fourth-pass, `make check-floorplan` |
-| placed standard cells | about 50,000 | 49,236 after synthesis, 63,177 after routing (taps and fill aside) | run fourth-pass |
-| kit update ECO | no banned cell, <= 20% of cells changed | not finished; 4,380 banned instances swapped and 3,784 cells changed (about 6%) before routing, setup -8.2 ps at SS after its repair | run fourth-pass, `make eco` (stages swap and repair) |
+| utilization of the L at the floorplan stage | 52% | 52.19% | run fifth-pass, `make check-floorplan` |
+| placed standard cells | about 50,000 | 49,236 after synthesis, 63,281 after routing (taps and fill aside) | run fifth-pass |
+| kit update ECO | no banned cell, <= 20% of cells changed | not finished; before routing no banned instance, 8.00% of cells changed, setup -0.7 ps at SS | run fifth-pass, `make eco` (stages swap and repair) and `make eco-checks` on the repaired database |
 
-The table is current at commit 8aea21c, from which run fourth-pass's later
-stages ran; the commits after it change only the documents and the pending
-list.
+The table is current at commit 6fe759c, from which run fifth-pass's ECO ran;
+the commits after it change only the documents.
 
 The bench (twelve runs with the chained directed tests, one of them the drain on a full ring with a host that reads `CNT_LINES`), coverage (100% of 892
 lines and 341 branches, two exclusions with reasons) and mutants (30 of 30, and
@@ -66,7 +66,7 @@ under `signoff run --only lock,design,bench,coverage,mutants`, which CI runs.
 | constraints/ | SDC by mode (`func`, `shift`) and the shared interface budgets |
 | flow/ | OpenROAD-flow-scripts configuration and the Tcl hooks for every stage |
 | scripts/ | project checks (floorplan, scan, SLVT share, hand-off LEF) and hand-off views |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configurations of the frozen design and the ECO, and the locked limits |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | run table and run records |
 
