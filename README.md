@@ -45,7 +45,7 @@ the new capacitance); its routed database, views and sign-off run
 | same-set forward-and-merge | 1 cycle | 1 | `make probes` |
 | utilization of the L at the floorplan stage | 52% | 52.19% | run fifth-pass, `make check-floorplan` |
 | placed standard cells | about 50,000 | 49,236 after synthesis, 63,281 after routing (taps and fill aside) | run fifth-pass |
-| kit update ECO | no banned cell, <= 20% of cells changed | not finished; before routing no banned instance, 8.00% of cells changed, setup -0.7 ps at SS | run fifth-pass, `make eco` (stages swap and repair) and `make eco-checks` on the repaired database |
+| kit update ECO | no banned cell, <= 20% of cells changed | not finished; before routing no banned instance, 8.00% of cells changed, setup -0.7 ps at SS | run fifth-pass, `make eco` (stages swap and repair) and `make eco-checks` on the repaired database (`runs/eco.rst`) |
 
 The table is current at commit 6fe759c, from which run fifth-pass's ECO ran;
 the commits after it change only the documents.
