@@ -196,5 +196,5 @@ standard cells; 646 cells added, 0 removed and 4,414 resized, 8.00% of the
 frozen design's 63,281 (limit 20%); outline, macros, 1,013 pins and the M8/M9
 grid equal to the frozen database's; SLVT share 10.32%. The route stage
 destroyed every wire but the supply's and was in its router's first run
-(0th iteration 39,395 markers) when this record was written, so there is no
-ECO routed database, view or sign-off run from this run.
+(378 markers after 19 passes) when this record was closed, so there is no
+ECO routed database, view or sign-off run from this run (runs/eco.rst).
