@@ -123,5 +123,4 @@ The route stage legalized the 3,798 new and changed cells (2,175 resized
 cells moved), destroyed every wire but the supply's, keeping the guides, and
 started the router over the whole design: 39,395 markers after its first
 pass, and 378 after its 19th, about two hours in, when this record was
-closed. The router's runs on this block go on to the 64th pass when they do
-not converge; whether this one reaches 0 is not known.
+closed. Whether this run reaches 0 markers is not known.
