@@ -55,10 +55,17 @@ ECO_SWAP_MARGIN ?= 20
 ECO_SETUP_MARGIN ?= 10
 ECO_MAX_WIRE_UM ?= 100
 ECO_ROUTE_ROUNDS ?= 8
-ECO_ROUTE_SCOPE ?= all
+# global: pin access, global route and detailed route of the whole design after the changed cells
+# are legalized; all: every wire destroyed, old guides kept and incremental guides for the changed
+# nets; changed: the changed nets alone, routed among the old wires
+ECO_ROUTE_SCOPE ?= global
 # The router runs to its own end: on run fourth-pass's database, runs cut at 20 iterations left 20
 # markers and then 38, while the post-route stage's run of the whole design ended at 0.
 ECO_ROUTE_END_ITER ?= 0
+# With ECO_POST = 1 the frozen flow's post-route stage runs on the ECO's routed database before
+# the finish, with the updated kit: repair on the extracted wires, clock slew at TT, the port
+# registers' clock trim, and a route of the changed cells' nets.
+ECO_POST ?= 0
 
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
 # corner. The banned cells join the flow's own dont_use list.
@@ -74,7 +81,7 @@ ECO_STAGES = ECO_FLOW_DIR=$(CURDIR)/flow ECO_START_ODB=$(ECO_FROZEN)/6_final.odb
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
   ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
 
-.PHONY: eco eco-swap eco-repair eco-route eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
+.PHONY: eco eco-swap eco-repair eco-route eco-post eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
 
 # Each stage starts from the database of the stage before it, so make runs again only the stages
 # after a changed script or database.
@@ -82,7 +89,10 @@ eco: eco-finish
 eco-swap: $(ECO_RESULTS)/eco_1_swap.odb
 eco-repair: $(ECO_RESULTS)/eco_2_repair.odb
 eco-route: $(ECO_RESULTS)/eco_3_route.odb
+eco-post: $(ECO_RESULTS)/eco_4_post.odb
 eco-finish: $(ECO_RESULTS)/6_final.gds
+
+ECO_ROUTED := $(if $(filter 1,$(ECO_POST)),$(ECO_RESULTS)/eco_4_post.odb,$(ECO_RESULTS)/eco_3_route.odb)
 
 # frozen wires, extracted with the updated rules
 $(ECO_RESULTS)/eco_0_start.spef: $(ECO_FROZEN)/6_final.odb $(ECO_KIT)/banned_cells.txt
@@ -101,8 +111,16 @@ $(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb eco/repair.tcl
 $(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_repair.odb eco/route.tcl flow/incremental_route.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route $(ECO_STAGES)
 
+# the frozen flow's post-route stage, in the ECO's flow folder, on its routed database without fill
+$(ECO_RESULTS)/eco_4_post.odb: $(ECO_RESULTS)/eco_3_route.odb eco/unfill.tcl flow/route_repair.tcl flow/route_swap.tcl \
+    flow/clock_slew.tcl flow/route_eco.tcl flow/clock_trim.tcl flow/incremental_route.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/unfill.tcl RUN_LOG_NAME_STEM=eco_4_unfill ECO_ROUTE_ODB=$<
+	cp $(ECO_FROZEN)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(MAKE) --no-print-directory route-repair ORFS='$(ECO_ORFS)'
+	cp $(ECO_RESULTS)/5_route.odb $@
+
 # final views as the frozen flow writes them, SPEF with the updated rules, GDS bounded by the L
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/eco_3_route.odb scripts/gds_boundary.py
+$(ECO_RESULTS)/6_final.gds: $(ECO_ROUTED) scripts/gds_boundary.py
 	cp $< $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_FROZEN)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish

@@ -57,72 +57,101 @@ dict for {name inst} $changed_cells {
   }
 }
 
-# The incremental router takes the pins as they stand when it starts, and the edits of the stages
-# before were made in other sessions. Their cells are moved aside until it has started, so that
-# their nets count as moved. A changed net without such a cell lends one of its own.
-set lent [dict create]
-dict for {name net} $changed_nets {
-  set cells [lmap pin [$net getITerms] {$pin getInst}]
-  if {[lsearch -exact [lmap inst $cells {dict exists $changed_cells [$inst getName]}] 1] >= 0} {
-    continue
-  }
-  foreach inst $cells {
-    if {![[$inst getMaster] isBlock]} {
-      dict set lent [$inst getName] $inst
-      break
+# resized cells that legalization moved from their frozen place
+proc report_moved {block frozen changed_cells} {
+  set moved 0
+  dict for {name inst} $changed_cells {
+    set old [$frozen findInst $name]
+    if {$old ne "NULL" && [$old getLocation] ne [$inst getLocation]} {
+      incr moved
     }
   }
+  puts "eco route: $moved resized cells moved by legalization"
 }
-set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set step [ord::microns_to_dbu 10.0]
-set places [dict create]
-dict for {name inst} [dict merge $changed_cells $lent] {
-  lassign [$inst getLocation] x y
-  dict set places $name [list $inst $x $y]
-  $inst setLocation [expr {$x < $middle ? $x + $step : $x - $step}] $y
-}
-global_route -start_incremental
-dict for {name place} $places {
-  lassign $place inst x y
-  $inst setLocation $x $y
-}
-puts "eco route: [dict size $places] cells moved aside for the incremental router, [dict size $lent] lent by nets"
-remove_fillers
 
-# legalization of the new and resized cells alone
-legalize_changed $block $changed_cells
+set scope $::env(ECO_ROUTE_SCOPE)
+if {$scope ni {changed all global}} {
+  error "eco route: ECO_ROUTE_SCOPE is $scope, not changed, all or global"
+}
 
-set moved 0
-dict for {name inst} $changed_cells {
-  set old [$frozen findInst $name]
-  if {$old ne "NULL" && [$old getLocation] ne [$inst getLocation]} {
-    incr moved
+if {$scope eq "global"} {
+  # With ECO_ROUTE_SCOPE = global the design is routed again as the frozen flow routed it from its
+  # placed database: pin access, global route of every net and detailed route, with only the new
+  # and resized cells legalized. In run fifth-pass, the whole design routed on its old guides, with
+  # incremental guides for the changed nets, still had 378 markers after 19 passes, where the
+  # frozen flow's own route from its placed database had ended at 0.
+  remove_fillers
+  legalize_changed $block $changed_cells
+  report_moved $block $frozen $changed_cells
+  puts "eco route: wires of [destroy_routed_wires $block] nets destroyed"
+  set access {}
+  foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+      VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend access $flag $::env($variable)
+    }
   }
-}
-puts "eco route: $moved resized cells moved by legalization"
-
-# global route of the changed nets
-# The router destroys the wires of the nets that it routes again. Destroying them first made it run
-# for over half an hour on one core, against half a minute.
-puts "eco route: [dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set wired 0
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wired
+  pin_access {*}$access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  # The incremental router takes the pins as they stand when it starts, and the edits of the stages
+  # before were made in other sessions. Their cells are moved aside until it has started, so that
+  # their nets count as moved. A changed net without such a cell lends one of its own.
+  set lent [dict create]
+  dict for {name net} $changed_nets {
+    set cells [lmap pin [$net getITerms] {$pin getInst}]
+    if {[lsearch -exact [lmap inst $cells {dict exists $changed_cells [$inst getName]}] 1] >= 0} {
+      continue
+    }
+    foreach inst $cells {
+      if {![[$inst getMaster] isBlock]} {
+        dict set lent [$inst getName] $inst
+        break
+      }
+    }
   }
-}
-puts "eco route: wires of $wired changed nets left by the global router destroyed"
+  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set step [ord::microns_to_dbu 10.0]
+  set places [dict create]
+  dict for {name inst} [dict merge $changed_cells $lent] {
+    lassign [$inst getLocation] x y
+    dict set places $name [list $inst $x $y]
+    $inst setLocation [expr {$x < $middle ? $x + $step : $x - $step}] $y
+  }
+  global_route -start_incremental
+  dict for {name place} $places {
+    lassign $place inst x y
+    $inst setLocation $x $y
+  }
+  puts "eco route: [dict size $places] cells moved aside for the incremental router, [dict size $lent] lent by nets"
+  remove_fillers
 
-# With ECO_ROUTE_SCOPE = all, every wire but the supply's is destroyed as well and the detailed
-# router routes the whole design again on its guides. On run second-pass's database the changed
-# nets alone, routed among the old wires, still had 30,992 markers after the third pass, and three
-# untouched pins had stopped it with DRT-1231 before.
-if {$::env(ECO_ROUTE_SCOPE) eq "all"} {
-  puts "eco route: wires of [destroy_routed_wires $block] nets destroyed, guides kept"
-} elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
-  error "eco route: ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not changed or all"
+  # legalization of the new and resized cells alone
+  legalize_changed $block $changed_cells
+
+  report_moved $block $frozen $changed_cells
+
+  # global route of the changed nets
+  # The router destroys the wires of the nets that it routes again. Destroying them first made it run
+  # for over half an hour on one core, against half a minute.
+  puts "eco route: [dict size $changed_nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set wired 0
+  dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wired
+    }
+  }
+  puts "eco route: wires of $wired changed nets left by the global router destroyed"
+
+  # With ECO_ROUTE_SCOPE = all, every wire but the supply's is destroyed as well and the detailed
+  # router routes the whole design again on its guides. On run second-pass's database the changed
+  # nets alone, routed among the old wires, still had 30,992 markers after the third pass, and three
+  # untouched pins had stopped it with DRT-1231 before.
+  if {$scope eq "all"} {
+    puts "eco route: wires of [destroy_routed_wires $block] nets destroyed, guides kept"
+  }
 }
 
 # detailed route, in rounds
