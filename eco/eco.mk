@@ -62,10 +62,10 @@ ECO_ROUTE_SCOPE ?= global
 # The router runs to its own end: on run fourth-pass's database, runs cut at 20 iterations left 20
 # markers and then 38, while the post-route stage's run of the whole design ended at 0.
 ECO_ROUTE_END_ITER ?= 0
-# With ECO_POST = 1 the frozen flow's post-route stage runs on the ECO's routed database before
-# the finish, with the updated kit: repair on the extracted wires, clock slew at TT, the port
-# registers' clock trim, and a route of the changed cells' nets.
-ECO_POST ?= 0
+# With ECO_POST = 1 a second repair and route follow the route stage: repair on the routed ECO's
+# own extraction, with the clock nets' parasitics of the frozen wires, and a route on the routed
+# ECO's guides, those of the clock nets taken from the frozen database.
+ECO_POST ?= 1
 
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
 # corner. The banned cells join the flow's own dont_use list.
@@ -75,7 +75,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules \
   DONT_USE_CELLS="$(FLOW_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt 2>/dev/null)"
 
-ECO_STAGES = ECO_FLOW_DIR=$(CURDIR)/flow ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
+ECO_STAGES = ECO_FLOW_DIR=$(CURDIR)/flow ECO_DIR=$(CURDIR)/eco ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
   ECO_BANNED=$(CURDIR)/$(ECO_KIT)/banned_cells.txt ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
   ECO_SWAP_ODB=$(ECO_RESULTS)/eco_1_swap.odb ECO_SWAP_LIST=$(ECO_RESULTS)/eco_1_swap.txt \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
@@ -89,10 +89,10 @@ eco: eco-finish
 eco-swap: $(ECO_RESULTS)/eco_1_swap.odb
 eco-repair: $(ECO_RESULTS)/eco_2_repair.odb
 eco-route: $(ECO_RESULTS)/eco_3_route.odb
-eco-post: $(ECO_RESULTS)/eco_4_post.odb
+eco-post: $(ECO_RESULTS)/eco_5_route.odb
 eco-finish: $(ECO_RESULTS)/6_final.gds
 
-ECO_ROUTED := $(if $(filter 1,$(ECO_POST)),$(ECO_RESULTS)/eco_4_post.odb,$(ECO_RESULTS)/eco_3_route.odb)
+ECO_ROUTED := $(if $(filter 1,$(ECO_POST)),$(ECO_RESULTS)/eco_5_route.odb,$(ECO_RESULTS)/eco_3_route.odb)
 
 # frozen wires, extracted with the updated rules
 $(ECO_RESULTS)/eco_0_start.spef: $(ECO_FROZEN)/6_final.odb $(ECO_KIT)/banned_cells.txt
@@ -111,13 +111,20 @@ $(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb eco/repair.tcl
 $(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_repair.odb eco/route.tcl flow/incremental_route.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route $(ECO_STAGES)
 
-# the frozen flow's post-route stage, in the ECO's flow folder, on its routed database without fill
-$(ECO_RESULTS)/eco_4_post.odb: $(ECO_RESULTS)/eco_3_route.odb eco/unfill.tcl flow/route_repair.tcl flow/route_swap.tcl \
-    flow/clock_slew.tcl flow/route_eco.tcl flow/clock_trim.tcl flow/incremental_route.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/unfill.tcl RUN_LOG_NAME_STEM=eco_4_unfill ECO_ROUTE_ODB=$<
-	cp $(ECO_FROZEN)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(MAKE) --no-print-directory route-repair ORFS='$(ECO_ORFS)'
-	cp $(ECO_RESULTS)/5_route.odb $@
+# the routed ECO extracted, repaired again and routed on its own guides
+$(ECO_RESULTS)/eco_4_route.spef: $(ECO_RESULTS)/eco_3_route.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_4_extract \
+	  ECO_ODB=$< ECO_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$@
+
+$(ECO_RESULTS)/eco_4_repair.odb: $(ECO_RESULTS)/eco_4_route.spef eco/repair.tcl eco/clock_spef.py
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_4_repair $(ECO_STAGES) \
+	  ECO_SWAP_ODB=$(ECO_RESULTS)/eco_3_route.odb ECO_SPEF=$< ECO_CLOCK_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
+	  ECO_REPAIR_ODB=$@
+
+$(ECO_RESULTS)/eco_5_route.odb: $(ECO_RESULTS)/eco_4_repair.odb eco/route.tcl flow/incremental_route.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_5_route $(ECO_STAGES) \
+	  ECO_START_ODB=$(ECO_RESULTS)/eco_3_route.odb ECO_REPAIR_ODB=$< ECO_ROUTE_SCOPE=all \
+	  ECO_CLOCK_GUIDES=$(ECO_FROZEN)/6_final.odb ECO_ROUTE_ODB=$@
 
 # final views as the frozen flow writes them, SPEF with the updated rules, GDS bounded by the L
 $(ECO_RESULTS)/6_final.gds: $(ECO_ROUTED) scripts/gds_boundary.py

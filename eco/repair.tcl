@@ -19,6 +19,23 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# With ECO_CLOCK_SPEF, the clock nets take their parasitics from that extraction instead: the
+# route stage after this one routes them again on the frozen design's guides.
+if {[info exists ::env(ECO_CLOCK_SPEF)] && $::env(ECO_CLOCK_SPEF) ne ""} {
+  set names [file rootname $::env(ECO_REPAIR_ODB)]_clock_nets.txt
+  set stream [open $names w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      puts $stream [$net getName]
+    }
+  }
+  close $stream
+  set clock_spef [file rootname $::env(ECO_REPAIR_ODB)]_clock.spef
+  puts [exec python3 $::env(ECO_DIR)/clock_spef.py $::env(ECO_CLOCK_SPEF) $names $clock_spef]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $clock_spef
+  }
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 

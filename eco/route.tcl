@@ -154,10 +154,48 @@ if {$scope eq "global"} {
   }
 }
 
+# With ECO_CLOCK_GUIDES, the clock nets take the guides of that database, whose clock tree the
+# ECO does not change. In run sixth-pass the global route of the whole design sent the 2-sink net
+# clknet_0_ring_writer.output_clk from y = 74 um down to the south edge and back, which made the
+# ring writer's output registers 80 ps late at SS.
+if {[info exists ::env(ECO_CLOCK_GUIDES)] && $::env(ECO_CLOCK_GUIDES) ne ""} {
+  set guides_db [odb::dbDatabase_create]
+  odb::read_db $guides_db $::env(ECO_CLOCK_GUIDES)
+  set guides_block [[$guides_db getChip] getBlock]
+  set tech [[ord::get_db] getTech]
+  set clock_nets 0
+  set clock_guides 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set old [$guides_block findNet [$net getName]]
+    if {$old eq "NULL" || [llength [$old getGuides]] == 0} {
+      error "eco route: clock net [$net getName] has no guides in $::env(ECO_CLOCK_GUIDES)"
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide [$old getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      set via [expr {$via eq "NULL" ? "NULL" : [$tech findLayer [$via getName]]}]
+      set new [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via \
+        [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+      $new setIsConnectedToTerm [$guide isConnectedToTerm]
+      $new setIsJumper [$guide isJumper]
+      incr clock_guides
+    }
+    incr clock_nets
+  }
+  puts "eco route: $clock_nets clock nets take $clock_guides guides from $::env(ECO_CLOCK_GUIDES)"
+}
+
 # detailed route, in rounds
 route_in_rounds $block "eco route" $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_ROUNDS) \
-  $::env(ECO_ROUTE_END_ITER) $::env(LOG_DIR)/eco_3_detailed_route.log \
-  $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/eco_3_route-failed.odb
+  $::env(ECO_ROUTE_END_ITER) $::env(LOG_DIR)/[file rootname [file tail $::env(ECO_ROUTE_ODB)]]_detailed.log \
+  $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_ROUTE_ODB)]]_drc.rpt \
+  [file rootname $::env(ECO_ROUTE_ODB)]-failed.odb
 
 # fill and supply pins
 filler_placement $::env(FILL_CELLS)
