@@ -12,7 +12,8 @@ def main():
     args = parser.parse_args()
 
     with open(args.nets) as stream:
-        wanted = {line.strip() for line in stream if line.strip()}
+        # The database escapes some brackets in its names, and SPEF escapes others.
+        wanted = {line.strip().replace("\\", "") for line in stream if line.strip()}
     names = {}
     kept = 0
     with open(args.spef) as source, open(args.out, "w") as out:
@@ -35,6 +36,9 @@ def main():
             if line.startswith("*END"):
                 keep = True
     missing = len(wanted) - kept
+    if missing:
+        absent = sorted(wanted - set(names.values()))[:5]
+        print("clock spef: not found, for example: " + ", ".join(absent))
     print(f"clock spef: {kept} of {len(wanted)} nets written to {args.out}")
     if kept == 0 or missing:
         sys.exit(f"clock spef: {missing} of the {len(wanted)} nets are not in {args.spef}")
