@@ -16,11 +16,9 @@ set_propagated_clock [all_clocks]
 # The placement estimate is made first, so that the nets that repair changes are estimated again
 # with the updated layer RC instead of falling back to a wire load model.
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 # With ECO_CLOCK_SPEF, the clock nets take their parasitics from that extraction instead: the
 # route stage after this one routes them again on the frozen design's guides.
+set spef $::env(ECO_SPEF)
 if {[info exists ::env(ECO_CLOCK_SPEF)] && $::env(ECO_CLOCK_SPEF) ne ""} {
   set names [file rootname $::env(ECO_REPAIR_ODB)]_clock_nets.txt
   set stream [open $names w]
@@ -30,11 +28,11 @@ if {[info exists ::env(ECO_CLOCK_SPEF)] && $::env(ECO_CLOCK_SPEF) ne ""} {
     }
   }
   close $stream
-  set clock_spef [file rootname $::env(ECO_REPAIR_ODB)]_clock.spef
-  puts [exec python3 $::env(ECO_DIR)/clock_spef.py $::env(ECO_CLOCK_SPEF) $names $clock_spef]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $clock_spef
-  }
+  set spef [file rootname $::env(ECO_REPAIR_ODB)].spef
+  puts [exec python3 $::env(ECO_DIR)/clock_spef.py $::env(ECO_SPEF) $::env(ECO_CLOCK_SPEF) $names $spef]
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
