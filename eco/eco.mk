@@ -64,7 +64,8 @@ ECO_ROUTE_SCOPE ?= global
 ECO_ROUTE_END_ITER ?= 0
 # With ECO_POST = 1 a second repair and route follow the route stage: repair on the routed ECO's
 # own extraction, with the clock nets' parasitics of the frozen wires, and a route on the routed
-# ECO's guides, those of the clock nets taken from the frozen database.
+# ECO's guides, those of the clock nets taken from the frozen database, and then a pass by threshold
+# voltage alone on that route's extraction.
 ECO_POST ?= 1
 
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
@@ -89,10 +90,10 @@ eco: eco-finish
 eco-swap: $(ECO_RESULTS)/eco_1_swap.odb
 eco-repair: $(ECO_RESULTS)/eco_2_repair.odb
 eco-route: $(ECO_RESULTS)/eco_3_route.odb
-eco-post: $(ECO_RESULTS)/eco_5_route.odb
+eco-post: $(ECO_RESULTS)/eco_6_vt.odb
 eco-finish: $(ECO_RESULTS)/6_final.gds
 
-ECO_ROUTED := $(if $(filter 1,$(ECO_POST)),$(ECO_RESULTS)/eco_5_route.odb,$(ECO_RESULTS)/eco_3_route.odb)
+ECO_ROUTED := $(if $(filter 1,$(ECO_POST)),$(ECO_RESULTS)/eco_6_vt.odb,$(ECO_RESULTS)/eco_3_route.odb)
 
 # frozen wires, extracted with the updated rules
 $(ECO_RESULTS)/eco_0_start.spef: $(ECO_FROZEN)/6_final.odb $(ECO_KIT)/banned_cells.txt
@@ -125,6 +126,17 @@ $(ECO_RESULTS)/eco_5_route.odb: $(ECO_RESULTS)/eco_4_repair.odb eco/route.tcl fl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_5_route $(ECO_STAGES) \
 	  ECO_START_ODB=$(ECO_RESULTS)/eco_3_route.odb ECO_REPAIR_ODB=$< ECO_ROUTE_SCOPE=all \
 	  ECO_CLOCK_GUIDES=$(ECO_FROZEN)/6_final.odb ECO_ROUTE_ODB=$@
+
+# the last misses by threshold voltage alone, on the second route's own extraction
+ECO_VT_MARGIN_PS ?= 3
+
+$(ECO_RESULTS)/eco_6_route.spef: $(ECO_RESULTS)/eco_5_route.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_6_extract \
+	  ECO_ODB=$< ECO_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$@
+
+$(ECO_RESULTS)/eco_6_vt.odb: $(ECO_RESULTS)/eco_6_route.spef eco/vt_fix.tcl
+	$(ECO_ORFS) run CORNERS="slow fast" RUN_SCRIPT=$(CURDIR)/eco/vt_fix.tcl RUN_LOG_NAME_STEM=eco_6_vt $(ECO_STAGES) \
+	  ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_5_route.odb ECO_SPEF=$< ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_ODB=$@
 
 # final views as the frozen flow writes them, SPEF with the updated rules, GDS bounded by the L
 $(ECO_RESULTS)/6_final.gds: $(ECO_ROUTED) scripts/gds_boundary.py

@@ -1,15 +1,15 @@
-Kit-update ECO, run fifth-pass
-==============================
+Kit-update ECO, runs fifth-pass and sixth-pass
+==============================================
 
-The ECO of ``make signoff`` in run fifth-pass, on that run's signed-off final
-database (the frozen design). ``make signoff`` runs ``make eco-kit`` and then
-``make eco`` beside the frozen design's sign-off run. The figures before the
-ECO come from ``make eco-banned`` and ``make eco-baseline`` on the frozen
-database, run by hand in the same checkout; those after its repair stage from
-the stage logs and from ``make eco-checks`` with ``ECO_FINAL`` set to the
-repair stage's database. The route stage had not finished when this record
-was written, so the figures after routing (timing, IR drop, DRC, the ECO's
-sign-off run) are not here yet.
+The ECO of ``make signoff`` on the signed-off final database of the frozen
+design. ``make signoff`` runs ``make eco-kit`` and then ``make eco`` beside the
+frozen design's sign-off run. Run fifth-pass reached the end of the repair
+stage before its checkout was lost. Run sixth-pass built the frozen design
+again with the same figures (``runs/sixth-pass.rst``) and ran the ECO to a
+routed database. The figures before the ECO come from ``make eco-banned`` and
+``make eco-baseline`` on run fifth-pass's frozen database, run by hand in the
+same checkout; they were not run again in run sixth-pass, whose swap and
+repair stages gave the same figures as run fifth-pass's.
 
 Kit update
 ----------
@@ -119,8 +119,98 @@ The setup miss of -0.7 ps lies on the path that bound the frozen design too:
 ``log_ready`` fans out to the enables of the 558-bit output register, and the
 added capacitance of M1 to M4 falls on that tree.
 
-The route stage legalized the 3,798 new and changed cells (2,175 resized
-cells moved), destroyed every wire but the supply's, keeping the guides, and
-started the router over the whole design: 39,395 markers after its first
-pass, and 378 after its 19th, about two hours in, when this record was
-closed. Whether this run reaches 0 markers is not known.
+Routing: three attempts
+-----------------------
+
+Run fifth-pass's route stage legalized the 3,798 new and changed cells (2,175
+resized cells moved), destroyed every wire but the supply's, kept the guides,
+gave the changed nets incremental guides and started the router over the
+whole design: 39,395 markers after its first pass and 378 after its 19th,
+about two hours in, when that checkout was lost.
+
+Run sixth-pass's route stage (``ECO_ROUTE_SCOPE = global``, commit 4eb3631)
+legalized the same cells and then routed the whole design as the frozen flow
+routes it from placement: pin access, global route of every net (no overflow,
+610,259 um) and detailed route, from 34,118 markers after the first pass to 0
+in 8 reported passes, in 39 minutes. Its sign-off run (``signoff run
+signoff/yawl_dlog_eco.toml -j 12 --record`` in ``make signoff``) ended in
+``SIGNOFF FAIL yawl_dlog-eco: 25 passed; failed: routing, slack, clocks,
+electrical``:
+
+- setup -45.8 ps at SS (31 endpoints, ``filter_bank1.f3_evict[2]`` to the
+  evict FIFO), output setup -27.7 ps (``log_data[222]``);
+- hold -87.6 / -91.0 / -90.5 ps at SS / TT / FF (209 / 329 / 554 endpoints,
+  into the ring writer's output registers);
+- port skew 115 ps at SS (558 of 1,025 port registers over 50 ps), clock slew
+  64.3 ps at TT on one pin;
+- 52 pins over the 320 ps slew limit at SS, worst 546 ps;
+- one M4 spacing and end-of-line marker between VSS and ``net10297`` at
+  (141.320, 52.938) um, which the router did not report.
+
+The global route without the flow's repair between its rounds had made some
+nets much longer than in the frozen design. The 2-sink clock net
+``clknet_0_ring_writer.output_clk`` ran from y = 74 um down to the south edge
+and back (47.3 fF against 18.9 fF frozen), which made the ring writer's output
+registers about 80 ps late at SS; ``_22053_``, driven by an
+``OAI22xp33`` that the swap had moved from SLVT to LVT, grew from 3.7 to 13.3 fF
+of wire and its slew reached 543 ps.
+
+Two more stages therefore follow the route stage (``ECO_POST = 1``, commits
+efd7008 to 22a117e), and ``make eco`` ran them in the same checkout:
+
+- ``eco_4_repair``: ``eco/repair.tcl`` again, on the routed database extracted
+  with the updated rules, with the clock nets' parasitics taken from the frozen
+  wires (``eco/clock_spef.py`` writes one merged SPEF file, since OpenSTA's
+  ``read_spef`` replaces all of a corner's parasitics; a first try that read
+  the clock nets' file second was stopped when its figures showed it);
+- ``eco_5_route``: the changed cells legalized, incremental guides for the
+  changed nets, the clock nets' guides taken from the frozen database, every
+  wire destroyed and the whole design routed again on these guides.
+
+``make`` built the repair stage's database again after ``eco/repair.tcl``
+changed, with the same figures, and the route stage's database was kept by
+setting its file date by hand: the change to ``eco/route.tcl`` adds only an
+option that the route stage does not set and renames its router logs.
+
+The second repair (the flow's view, SS and FF, mode ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS
+     - hold WNS at SS / FF
+     - slew misses at SS
+   * - routed ECO, clock nets on the frozen wires
+     - -84.3 ps (TNS -1,669.5 ps)
+     - +11.0 / +0.6 ps
+     - 52 pins
+   * - slew and capacitance repair
+     - -29.2 ps
+     - +9.1 / -7.6 ps
+     - 0
+   * - setup repair, 10 ps margin
+     - +10.1 ps
+     - +9.1 / -7.6 ps
+     - 0
+   * - hold repair, then the last setup pass
+     - +10.1 ps
+     - +11.0 / +10.0 ps
+     - 0
+
+It added 108 cells and resized 14 to a new outline (204 nets with new
+connections). The second route stage legalized them (7 resized cells moved),
+gave 244 nets incremental guides, gave the 2,753 clock nets the frozen
+database's 78,799 guides, and routed the whole design again on the guides:
+35,720 markers after the first pass and 0 in 10 reported passes, in 44 minutes.
+
+``make eco-checks`` on the ECO's final database:
+
+- no banned instance among its 64,035 standard cells;
+- 754 cells added, 0 removed and 4,443 resized: 8.21% of the frozen design's
+  63,281 standard cells, against the 20% budget;
+- outline, the 10 macros, 1,013 pins and the M8/M9 grid (70,214 shapes) equal
+  to the frozen database's;
+- SLVT share 10.34% (12.34% frozen).
+
+@@SIGNOFF@@

@@ -98,7 +98,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make gate-paths` | worst setup paths from the control inputs to clock-gate enables |
 | `make route-picture` | the picture above, from the final DEF |
 | `make eco-kit eco-banned eco-baseline` | the updated kit into `build/eco/kit`, the banned-instance check, and timing of a routed database with both kits |
-| `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route, finish), each writing a database into `build/eco/flow` |
+| `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route of the whole design, a second repair on the routed ECO's extraction, a second route on its guides with the clock nets on the frozen guides, finish), each writing a database into `build/eco/flow` |
 | `make eco-checks` | banned instances, cells changed against the 20% budget, macros and grid unchanged, and SLVT share, on the ECO's database |
 | `make eco-handoff` | the hand-off views of the ECO into `build/eco/handoff` |
 | `make model` | Murphi models (outside CI) |
