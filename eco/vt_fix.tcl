@@ -20,7 +20,7 @@ foreach corner $::env(CORNERS) {
 
 # margins against sign-off's reading of the same extraction
 set margin [expr {$::env(ECO_VT_MARGIN_PS) * 1e-12}]
-set_max_transition [expr {0.320 - $margin * 1e9}] [current_design]
+set_max_transition [sta::time_sta_ui [expr {320e-12 - $margin}]] [current_design]
 
 set banned [dict create]
 set stream [open $::env(ECO_BANNED)]
