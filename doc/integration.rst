@@ -134,10 +134,12 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views below from the final database into
-``build/handoff``. They were built for run fifth-pass, whose frozen design is
-signed off (see the README). ``make eco-handoff`` builds the same views of the
-kit-update ECO into ``build/eco/handoff``; the ECO has not yet reached its
-final database, so they do not exist yet.
+``build/handoff``. They were built for runs fifth-pass and sixth-pass, whose
+frozen design is signed off (see the README). ``make eco-handoff`` builds the
+same views of the kit-update ECO into ``build/eco/handoff``, with the updated
+Liberty; they were built in run sixth-pass from the ECO's final database, and the
+ECO is not signed off, so the chip should take the frozen design's views until
+an ECO is.
 
 Hold at FF inside the block has +1.0 ps at sign-off in run fifth-pass, and
 +4.1 ps at TT. The margin is small, so the chip should check hold on the paths
@@ -163,13 +165,15 @@ What the ECO changes
 
 The kit update bans XOR2xp5 and XNOR2xp5 in every threshold voltage and every
 SLVT cell with four or more inputs, and adds 10% to the capacitance of M1 to
-M4. The ECO is written to keep the macros, pins, outline and the M8/M9 grid
-of the frozen design, so that the LEF's outline, pins and supply straps and
-the chip's floorplan stay as they are; its own checks of that passed on the
-repaired database before routing and have not run on a routed one. On run fifth-pass's database it swapped 4,380
-banned instances for permitted cells of the same function and, with its
-repairs, changed 5,060 cells before routing (646 new, 4,414 resized, 8.00% of
-the standard cells), with setup at -0.7 ps at SS under the new capacitance on
-one endpoint. Its routed database, timing views and sign-off run do not exist
-yet, so the chip should take the frozen design's views until they do.
-
+M4. The ECO keeps the macros, pins, outline and the M8/M9 grid of the frozen
+design, so the LEF's outline, pins and supply straps and the chip's floorplan
+stay as they are: its own checks and sign-off's frozen group found them equal
+on the routed ECO of run sixth-pass. It swapped 4,380 banned instances for
+permitted cells of the same function and, with its repairs, changed 5,210
+cells (754 new, 4,456 resized, 8.23% of the standard cells), the last 17 of
+them by threshold voltage alone. Every signal net was routed
+again, the clock nets on the frozen design's guides. Its sign-off run in run
+sixth-pass passed timing under the new capacitance (setup +2.9 ps at SS, hold
++0.2 ps at SS and +2.8 ps at FF) but failed on two pins 3.2 ps over the slew
+limit and on one routing marker against VSS, so the ECO is not signed off and
+the chip should take the frozen design's views (``runs/eco.rst``).

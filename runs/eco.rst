@@ -204,7 +204,7 @@ gave 244 nets incremental guides, gave the 2,753 clock nets the frozen
 database's 78,799 guides, and routed the whole design again on the guides:
 35,720 markers after the first pass and 0 in 10 reported passes, in 44 minutes.
 
-``make eco-checks`` on the ECO's final database:
+``make eco-checks`` on the finished database of the second route, before the last stage:
 
 - no banned instance among its 64,035 standard cells;
 - 754 cells added, 0 removed and 4,443 resized: 8.21% of the frozen design's
@@ -213,4 +213,84 @@ database's 78,799 guides, and routed the whole design again on the guides:
   to the frozen database's;
 - SLVT share 10.34% (12.34% frozen).
 
-@@SIGNOFF@@
+The sign-off run on this database (``signoff run signoff/yawl_dlog_eco.toml
+-j 13 --record``, by hand in the same checkout) ended in ``SIGNOFF FAIL
+yawl_dlog-eco: 26 passed; failed: routing, slack, electrical``:
+
+- setup -3.4 ps at SS on one endpoint (``run_builder.g_classify[1].work_q[42]``
+  to ``run_builder.extend_q[1]``);
+- hold -4.5 ps at SS on three endpoints (``filter_bank1.f3_old[223]`` to the
+  evict FIFO), +1.2 ps at FF;
+- 2 pins at 323.2 ps against the 320 ps slew limit at SS;
+- one M3 marker (metal spacing, end-of-line keep-out and corner spacing)
+  between VSS and ``net12599`` at (50.755, 52.404) um, which the router had not
+  reported; the route stage's run before it had one such marker on M4, at
+  another place;
+- clocks (port skew and clock slew), IR drop, DRC, LVS, power, equivalence and
+  the frozen outline, macros and pins passed.
+
+The flow's view of the same extraction gave the same setup and hold figures.
+A last stage, ``eco_6_vt`` (``eco/vt_fix.tcl``, commits 00f5ad1 and its unit
+fix), changes cells only to another threshold voltage of the same outline, so
+that no wire moves: drivers of nets over the slew limit less 3 ps and cells on
+setup paths under 3 ps to SLVT where the kit update permits it, cells on hold
+paths under 3 ps one flavour slower, each kept only if no other check gets
+worse. It swapped 17 cells (14 to SLVT, 3 SLVT to LVT) and read setup +2.9 ps
+at SS, hold +0.2 / +2.8 ps at SS / FF, with the 2 pins still over the limit
+less its 3 ps margin. It does not touch the routing marker.
+
+The sign-off run on the final database (the same command, after ``make eco``
+ran the last stage and the finish, and ``make eco-checks``) ended in
+``SIGNOFF FAIL yawl_dlog-eco: 27 passed; failed: routing, electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen design (sign-off, stock kit)
+     - ECO (sign-off, updated kit)
+   * - banned instances
+     - 4,380 (6.92%)
+     - 0
+   * - cells added / removed / resized
+     - \-
+     - 754 / 0 / 4,456, 8.23% of 63,281 (``make eco-checks``)
+   * - setup WNS at SS, func
+     - +14.5 ps
+     - +2.9 ps (TNS 0)
+   * - hold WNS at SS / TT / FF
+     - +9.0 / +4.1 / +1.0 ps
+     - +0.2 / +4.7 / +2.8 ps
+   * - pins over the 320 ps slew limit at SS
+     - 0
+     - 2 at 323.2 ps (``_53677_/B2`` and ``place12185/A``)
+   * - port skew at SS, clock slew at TT
+     - 22.2 ps, 42.3 ps
+     - 24.3 ps, 48.3 ps
+   * - SLVT share
+     - 12.34%
+     - 10.35% (``make eco-checks``)
+   * - static IR drop, worst rail
+     - 2.38% (16.7 mV)
+     - 2.38% (16.7 mV)
+   * - DRC beyond a stock block's / routing markers
+     - none / 0
+     - none / 1 (M3, VSS and ``net12599`` at (50.755, 52.404) um)
+   * - power, cell area, wire
+     - 121.85 mW, 9,360.26 um2, 487,996 um
+     - 122.04 mW, 9,538.89 um2, 496,100 um
+
+Equivalence with the RTL, LVS, the frozen outline, macros, pins and grid,
+clocks, crossings, gate-level simulation and the bench passed on the ECO.
+
+Open:
+
+- The two slew pins share the net ``_00923_``, driven by the QN pin of the
+  flop ``filter_bank1.evict_fifo.gen_lane[0].rd_row[2]`` (``SDFHx1``, RVT).
+  ``eco/vt_fix.tcl`` leaves flops and the clock tree as they are, so it did not
+  change this driver; its LVT flavour is permitted and has the same outline.
+- The routing marker lies between a signal wire and VSS on M3, and neither
+  route stage's router reported it; the frozen design's routes have none.
+  Rerouting ``net12599`` alone was not tried.
+- Both misses need a new finish and sign-off run, which did not fit in this
+  run.

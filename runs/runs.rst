@@ -138,3 +138,13 @@ A dash means the run did not reach the stage that gives the figure.
      - none beyond a stock block's; router 0 markers
      - 9,360
      - fifth-pass.rst
+   * - sixth-pass
+     - 8450ac0, ``make signoff`` from a clean checkout on an empty build folder (ECO commits 4eb3631 to 32463f2 pulled in); RTL 855dce0
+     - frozen: whole sign-off, SIGNOFF PASS and ``--release`` PASS; ECO: routed twice, sign-off FAIL
+     - +14.5 (ECO +2.9)
+     - 0 (ECO 0)
+     - +1.0 at FF (ECO +2.8 at FF, +0.2 at SS)
+     - 0
+     - frozen none; ECO 1 routing marker against VSS, 2 slew pins
+     - 9,360 (ECO 9,539)
+     - sixth-pass.rst, eco.rst

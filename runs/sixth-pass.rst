@@ -17,7 +17,10 @@ applicable: frozen, antenna, rebuilt, levels, faults, record``, with the
 record written by ``--record`` equal to the committed ``runs/signoff.csv``
 (setup +14.5 ps at SS, hold +1.0 ps at FF, 121.852 mW, cell area 9,360.26 um2,
 487,996 um of wire), and the same results of the project's own checks (SLVT
-share 7,811 of 63,281 cells, 12.34%). Its detailed route went from 33,086
+share 7,811 of 63,281 cells, 12.34%). ``signoff run signoff/yawl_dlog.toml
+--release -j 6`` in the same checkout, after the recorded run, ended in
+``SIGNOFF PASS yawl_dlog: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``. Its detailed route went from 33,086
 markers after the first pass to 0 in 15 reported passes (33 minutes), and the
 post-route stage's route of the whole design from 33,369 to 0, also in 15.
 

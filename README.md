@@ -8,7 +8,7 @@ line, to a host ring. The block is one flat level, `yawl_dlog`, in ASAP7 at
 1.0 GHz, with ten SRAM macros and about 50,000 placed standard cells. The chip
 instantiates it twice.
 
-![routed design of run fifth-pass, units in colour](runs/fifth-pass-route.png)
+![routed ECO of run sixth-pass, units in colour](runs/sixth-pass-eco-route.png)
 
 The RTL was frozen at commit 1a2ee57, with the outline of run second-pass: a die
 of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
@@ -16,39 +16,46 @@ of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
 as its reason, at commit 855dce0: `log_ready` and the record ports no longer
 reach a clock-gate enable (doc/spec.rst, RTL freeze). The outline did not change.
 
-The frozen design is **signed off**. Run fifth-pass, `make signoff` from a
-clean checkout of commit 05fcd34, ended in `SIGNOFF PASS yawl_dlog: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
-no pending row (there is no `signoff/pending`), and the project's own checks passed on its database
-(`runs/fifth-pass.rst`). Commit 6fe759c, which changes only the ECO's router
-settings and documents, was pulled into that checkout before the ECO started.
+The frozen design is **signed off**. Run sixth-pass, `make signoff` from a
+clean checkout of commit 8450ac0 on an empty build folder, built it again with
+the figures of run fifth-pass (05fcd34) and ended in `SIGNOFF PASS yawl_dlog:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+with no pending row (there is no `signoff/pending`); the project's own checks
+passed on its database. `signoff run signoff/yawl_dlog.toml --release` in the
+same checkout ended in `SIGNOFF PASS yawl_dlog: 29 passed` (`runs/sixth-pass.rst`).
 
-The kit-update ECO is **not finished**, so there is no release 1.0. In run
-fifth-pass it swapped every banned instance and repaired the design before
-routing (8.00% of the cells changed, setup -0.7 ps at SS on one endpoint under
-the new capacitance); its routed database, views and sign-off run
-(`signoff/yawl_dlog_eco.toml`) do not exist yet.
+The kit-update ECO is **not signed off**, so there is **no release 1.0**. In
+run sixth-pass it swapped every banned instance, repaired, routed the whole
+design twice and passed its own checks (no banned instance, 8.23% of the cells
+changed, macros, pins, outline and grid unchanged, SLVT 10.35%), but its
+sign-off run ended in `SIGNOFF FAIL yawl_dlog-eco: 27 passed; failed:
+routing, electrical`: two pins 3.2 ps over the 320 ps slew limit and one
+routing marker between a signal wire and VSS on M3; its timing passed under the
+new capacitance (`runs/eco.rst`). The commits after 8450ac0 that
+run sixth-pass pulled into its checkout change only the ECO's stages and the
+documents; they are listed in `runs/eco.rst`.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, func and shift | WNS >= 0 | +14.5 ps in func (`log_ready` to `log_data` D), +117.9 ps in shift | run fifth-pass, sign-off |
-| hold at SS, TT and FF | >= 0 | +9.0, +4.1 and +1.0 ps | run fifth-pass, sign-off |
-| static IR drop per rail | <= 2.5% | 2.38% (16.7 mV) on VSS | run fifth-pass, sign-off |
-| clock slew at TT, port skew | 60 ps, 50 ps | 42.3 ps; 22.2 ps at SS | run fifth-pass, sign-off |
-| slew at pins, port buffers | 320 ps, every port | pass | run fifth-pass, sign-off |
-| DRC classes beyond a stock block's | none | none | run fifth-pass, sign-off |
-| LVS, routing, equivalence, crossings, gate-level simulation, power | pass | pass (121.9 mW) | run fifth-pass, sign-off |
-| SLVT share of cells | <= 32% | 12.34% | run fifth-pass, `make slvt` |
-| clock skew over every register of `clk` | (own figure) | 118.8 ps at SS, 89.9 ps at TT | run fifth-pass, `make clock-report` |
-| throughput, two streams on two banks | >= 2000 records per 1000 cycles | 2000, and 2000 with groups with gaps | bench runs test=workload and test=gap_groups |
-| write accepted to recorded in the coalescer | <= 5 cycles | 4 (5 for the second event of a group-crossing record) | `make probes` |
-| same-set forward-and-merge | 1 cycle | 1 | `make probes` |
-| utilization of the L at the floorplan stage | 52% | 52.19% | run fifth-pass, `make check-floorplan` |
-| placed standard cells | about 50,000 | 49,236 after synthesis, 63,281 after routing (taps and fill aside) | run fifth-pass |
-| kit update ECO | no banned cell, <= 20% of cells changed | not finished; before routing no banned instance, 8.00% of cells changed, setup -0.7 ps at SS | run fifth-pass, `make eco` (stages swap and repair) and `make eco-checks` on the repaired database (`runs/eco.rst`) |
+| target | limit | frozen design | ECO | source |
+|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, 5% OCV, func and shift | WNS >= 0 | +14.5 ps in func (`log_ready` to `log_data` D), +117.9 ps in shift | +2.9 ps in func, shift passed | runs fifth-pass and sixth-pass, sign-off |
+| hold at SS, TT and FF | >= 0 | +9.0, +4.1 and +1.0 ps | +0.2, +4.7 and +2.8 ps | sign-off |
+| static IR drop per rail | <= 2.5% | 2.38% (16.7 mV) on VSS | 2.38% (16.7 mV) | sign-off |
+| clock slew at TT, port skew | 60 ps, 50 ps | 42.3 ps; 22.2 ps at SS | 48.3 ps; 24.3 ps | sign-off |
+| slew at pins, port buffers | 320 ps, every port | pass | **fail**: 2 pins at 323.2 ps at SS | sign-off |
+| DRC classes beyond a stock block's | none | none | none | sign-off |
+| routing | no marker | pass | **fail**: 1 marker on M3 against VSS | sign-off |
+| LVS, equivalence, crossings, gate-level simulation, power | pass | pass (121.9 mW) | pass (122.0 mW) | sign-off |
+| SLVT share of cells | <= 32% | 12.34% | 10.35% | `make slvt`, `make eco-checks` |
+| banned cells after the kit update, cells changed | none, <= 20% | 4,380 banned | none; 8.23% changed, macros, pins, outline and grid unchanged | `make eco-banned`, `make eco-checks` |
+| clock skew over every register of `clk` | (own figure) | 118.8 ps at SS, 89.9 ps at TT | 129.1 ps (sign-off's figure) | `make clock-report`; sign-off |
+| throughput, two streams on two banks | >= 2000 records per 1000 cycles | 2000, and 2000 with groups with gaps | same RTL | bench runs test=workload and test=gap_groups |
+| write accepted to recorded in the coalescer | <= 5 cycles | 4 (5 for the second event of a group-crossing record) | same RTL | `make probes` |
+| same-set forward-and-merge | 1 cycle | 1 | same RTL | `make probes` |
+| utilization of the L at the floorplan stage | 52% | 52.19% | \- | `make check-floorplan` |
+| placed standard cells | about 50,000 | 49,236 after synthesis, 63,281 after routing (taps and fill aside) | 64,035 | runs fifth-pass and sixth-pass |
 
-The table is current at commit 6fe759c, from which run fifth-pass's ECO ran;
-the commits after it change only the documents.
+The frozen figures are those of runs fifth-pass and sixth-pass, which agree;
+the ECO's are run sixth-pass's final ECO database, at commit 32463f2.
 
 The bench (twelve runs with the chained directed tests, one of them the drain on a full ring with a host that reads `CNT_LINES`), coverage (100% of 892
 lines and 341 branches, two exclusions with reasons) and mutants (30 of 30, and
@@ -99,6 +106,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make route-picture` | the picture above, from the final DEF |
 | `make eco-kit eco-banned eco-baseline` | the updated kit into `build/eco/kit`, the banned-instance check, and timing of a routed database with both kits |
 | `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route of the whole design, a second repair on the routed ECO's extraction, a second route on its guides with the clock nets on the frozen guides, finish), each writing a database into `build/eco/flow` |
+| `make eco-post` | the ECO's second repair, second route and threshold-voltage pass alone, up to `eco_6_vt.odb` |
 | `make eco-checks` | banned instances, cells changed against the 20% budget, macros and grid unchanged, and SLVT share, on the ECO's database |
 | `make eco-handoff` | the hand-off views of the ECO into `build/eco/handoff` |
 | `make model` | Murphi models (outside CI) |
