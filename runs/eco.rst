@@ -150,7 +150,7 @@ electrical``:
 The global route without the flow's repair between its rounds had made some
 nets much longer than in the frozen design. The 2-sink clock net
 ``clknet_0_ring_writer.output_clk`` ran from y = 74 um down to the south edge
-and back (47.3 fF against 18.9 fF frozen), which made the ring writer's output
+and back (a load of 48.3 fF against 18.9 fF frozen), which made the ring writer's output
 registers about 80 ps late at SS; ``_22053_``, driven by an
 ``OAI22xp33`` that the swap had moved from SLVT to LVT, grew from 3.7 to 13.3 fF
 of wire and its slew reached 543 ps.
