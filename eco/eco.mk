@@ -64,8 +64,9 @@ ECO_ROUTE_SCOPE ?= global
 ECO_ROUTE_END_ITER ?= 0
 # With ECO_POST = 1 a second repair and route follow the route stage: repair on the routed ECO's
 # own extraction, with the clock nets' parasitics of the frozen wires, and a route on the routed
-# ECO's guides, those of the clock nets taken from the frozen database, and then a pass by threshold
-# voltage alone on that route's extraction.
+# ECO's guides, those of the clock nets taken from the frozen database, a check of that route by the
+# router's checker with the nets of its markers routed again, and then a pass by threshold voltage
+# alone on the extraction of the result.
 ECO_POST ?= 1
 
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
@@ -82,7 +83,7 @@ ECO_STAGES = ECO_FLOW_DIR=$(CURDIR)/flow ECO_DIR=$(CURDIR)/eco ECO_START_ODB=$(E
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
   ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
 
-.PHONY: eco eco-swap eco-repair eco-route eco-post eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
+.PHONY: eco eco-swap eco-repair eco-route eco-post eco-drc eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
 
 # Each stage starts from the database of the stage before it, so make runs again only the stages
 # after a changed script or database.
@@ -91,6 +92,7 @@ eco-swap: $(ECO_RESULTS)/eco_1_swap.odb
 eco-repair: $(ECO_RESULTS)/eco_2_repair.odb
 eco-route: $(ECO_RESULTS)/eco_3_route.odb
 eco-post: $(ECO_RESULTS)/eco_6_vt.odb
+eco-drc: $(ECO_RESULTS)/eco_5_drc.odb
 eco-finish: $(ECO_RESULTS)/6_final.gds
 
 ECO_ROUTED := $(if $(filter 1,$(ECO_POST)),$(ECO_RESULTS)/eco_6_vt.odb,$(ECO_RESULTS)/eco_3_route.odb)
@@ -127,16 +129,25 @@ $(ECO_RESULTS)/eco_5_route.odb: $(ECO_RESULTS)/eco_4_repair.odb eco/route.tcl fl
 	  ECO_START_ODB=$(ECO_RESULTS)/eco_3_route.odb ECO_REPAIR_ODB=$< ECO_ROUTE_SCOPE=all \
 	  ECO_CLOCK_GUIDES=$(ECO_FROZEN)/6_final.odb ECO_ROUTE_ODB=$@
 
+# markers that the router left without reporting them, found by its checker on the whole design;
+# their nets routed again with the marker's area blocked
+ECO_DRC_ROUNDS ?= 3
+ECO_DRC_WIDEN_UM ?= 0.02
+
+$(ECO_RESULTS)/eco_5_drc.odb: $(ECO_RESULTS)/eco_5_route.odb eco/drc_fix.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=eco_5_drc $(ECO_STAGES) \
+	  ECO_DRC_START=$< ECO_DRC_ROUNDS=$(ECO_DRC_ROUNDS) ECO_DRC_WIDEN_UM=$(ECO_DRC_WIDEN_UM) ECO_DRC_ODB=$@
+
 # the last misses by threshold voltage alone, on the second route's own extraction
 ECO_VT_MARGIN_PS ?= 3
 
-$(ECO_RESULTS)/eco_6_route.spef: $(ECO_RESULTS)/eco_5_route.odb
+$(ECO_RESULTS)/eco_6_route.spef: $(ECO_RESULTS)/eco_5_drc.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_6_extract \
 	  ECO_ODB=$< ECO_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$@
 
 $(ECO_RESULTS)/eco_6_vt.odb: $(ECO_RESULTS)/eco_6_route.spef eco/vt_fix.tcl
 	$(ECO_ORFS) run CORNERS="slow fast" RUN_SCRIPT=$(CURDIR)/eco/vt_fix.tcl RUN_LOG_NAME_STEM=eco_6_vt $(ECO_STAGES) \
-	  ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_5_route.odb ECO_SPEF=$< ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_ODB=$@
+	  ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_5_drc.odb ECO_SPEF=$< ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_ODB=$@
 
 # final views as the frozen flow writes them, SPEF with the updated rules, GDS bounded by the L
 $(ECO_RESULTS)/6_final.gds: $(ECO_ROUTED) scripts/gds_boundary.py

@@ -1,7 +1,8 @@
 # The last misses of the routed ECO by threshold voltage alone: a cell in another threshold voltage
 # has the same outline and pins, so no wire moves and the database needs no new route. Slew and
-# setup take the SLVT flavour where the kit update permits it, hold the next slower flavour, each
-# kept only where the other checks get no worse. The parasitics are the routed ECO's own
+# setup take the SLVT flavour where the kit update permits it, and a slew driver from RVT takes LVT
+# where SLVT is banned (the scan flops); hold takes the next slower flavour. Each swap is kept only
+# where the other checks get no worse. The parasitics are the routed ECO's own
 # extraction; this session does not extract, so it may write the database.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -39,7 +40,7 @@ proc flavour {master suffix} {
   return [[ord::get_db] findMaster $name]
 }
 
-# flops and the clock tree keep their cells
+# for setup and hold, flops and the clock tree keep their cells
 proc fixable {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
@@ -52,6 +53,20 @@ proc fixable {inst} {
     }
   }
   return 1
+}
+
+# A register that drives a slow data net may change flavour too: its clock pin stays on the same
+# net and the swap is kept only where setup and hold at SS and FF stay within the margin.
+proc slew_fixable {driver} {
+  set inst [$driver getInst]
+  set net [$driver getNet]
+  if {[[$inst getMaster] isBlock] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    return [fixable $inst]
+  }
+  return [expr {[[$inst getMaster] findMTerm GCLK] eq "NULL"}]
 }
 
 proc worst {} {
@@ -125,19 +140,30 @@ foreach line [split $violators "\n"] {
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set db_pin [sta::sta_to_db_pin $driver]
-    if {$db_pin ne "NULL" && [fixable [$db_pin getInst]]} {
+    if {$db_pin ne "NULL" && [slew_fixable $db_pin]} {
       dict set drivers [[$db_pin getInst] getName] [$db_pin getInst]
     }
   }
 }
+# SLVT first; where the kit update bans it, as for the scan flops, LVT
 set swapped 0
 foreach inst [dict values $drivers] {
-  set faster [flavour [$inst getMaster] SL]
-  if {$faster ne "NULL" && $faster ne [$inst getMaster] && [try_swap $inst $faster]} {
-    incr swapped
+  set done 0
+  foreach suffix {SL L} {
+    set faster [flavour [$inst getMaster] $suffix]
+    if {$faster eq "NULL" || $faster eq [$inst getMaster]} {
+      continue
+    }
+    if {$suffix eq "L" && ![string match "*_R" [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[try_swap $inst $faster]} {
+      incr swapped
+      break
+    }
   }
 }
-puts "eco vt: slew, [dict size $drivers] drivers, $swapped to SLVT"
+puts "eco vt: slew, [dict size $drivers] drivers, $swapped to a faster flavour"
 report_state slew
 
 # setup at SS
