@@ -1,18 +1,22 @@
-# Markers that the detailed router leaves without reporting them. In run sixth-pass the ECO's
-# second route ended at 0 markers by the router's own count, while the router's checker, run on
-# the written database, found a spacing and end-of-line marker on M3 between net12599 and the VSS
-# via stack under an M8/M9 strap crossing: the access via that the router's pin access put on the
-# M2 pin SE of the flop csr.ring_cons_copy.q[19] lies 3 nm beside the stack's M3 pad. This stage
-# runs that checker on the whole design. Where it finds markers, the marker's area, widened, is
-# blocked on its layer for the time of the route, and the router routes the design again. The
-# stage fails if markers remain after the last round. Only wires move: no cell changes.
+# Markers that the detailed router leaves without reporting them, mended by scripted wire edits.
+# In run sixth-pass the ECO's second route ended at 0 markers by the router's own count, while the
+# router's checker, run on the written database, found a spacing and end-of-line marker on M3
+# between net12599 and VSS: the access via that the router's pin access put on the M2 pin SE of
+# the flop csr.ring_cons_copy.q[19], at x = 50.769 um, lies 3 nm beside the M3 pad of a VSS via
+# stack from the M2 rail to the M8/M9 straps. Routing again did not mend it (runs/eco.rst): the
+# pin access takes the same access point, with or without a blockage over it, and the router run
+# on the routed database stopped on pins of untouched nets (DRT-1231).
+#
+# This stage runs the checker on the whole design. Each marker that it finds must have an entry
+# in eco/wire_patches.tcl, which names the net and the wire segments, in the notation of
+# write_def, to take out and to put in; the net's wire is written again from the edited segments.
+# The stage fails on a marker without an entry and on an entry whose segments are not found; a
+# second run of the checker, in a session of its own, fails on any marker after the edits. Only
+# wires move: no cell changes.
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(ECO_FLOW_DIR)/incremental_route.tcl
 read_db $::env(ECO_DRC_START)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set rounds $::env(ECO_DRC_ROUNDS)
-set widen [ord::microns_to_dbu $::env(ECO_DRC_WIDEN_UM)]
 
 # The checker works in windows of 7 by 7 gcells, and a window's edge cuts the shapes that cross it:
 # on this design a whole-design check with the database's gcell grid reported 443 markers where the
@@ -94,46 +98,81 @@ foreach axis {X Y} {
 set gcell_step [lindex $gcell_grid(X) 2]
 puts "eco drc: gcell grid $gcell_grid(X) in x, $gcell_grid(Y) in y"
 
-set markers [check $block start]
-set blockages {}
-for {set round 1} {[llength $markers] > 0} {incr round} {
-  if {$round > $rounds} {
-    error "eco drc: [llength $markers] markers remain after $rounds rounds"
-  }
-  set names {}
+# With ECO_DRC_REPORT the stage checks only, in a session of its own: the router keeps the design
+# that it read first, so a check after the edits in the same session still saw the old wire.
+if {[info exists ::env(ECO_DRC_REPORT)]} {
+  set markers [check $block final]
+  set stream [open $::env(ECO_DRC_REPORT) w]
+  puts $stream "markers [llength $markers]"
   foreach marker $markers {
-    lassign $marker layer x1 y1 x2 y2 nets
-    set signal 0
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco drc: marker names net $name, which the database does not hold"
-      }
-      if {[$net getSigType] ni {POWER GROUND}} {
-        lappend names $name
-        set signal 1
-      }
-    }
-    if {!$signal} {
-      error "eco drc: a marker on $layer names no signal net: $marker"
-    }
-    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {$x1 - $widen}] [expr {$y1 - $widen}] [expr {$x2 + $widen}] [expr {$y2 + $widen}]]
+    puts $stream $marker
   }
-  # On the routed database the router's own pin access stopped with DRT-1231 on pins of untouched
-  # nets, and after their wires were destroyed too it stayed at 54 markers among the old wires.
-  # Every signal wire is therefore destroyed, the guides are kept, and the whole design is routed
-  # again as in the second route stage, with the markers' areas blocked.
-  puts "eco drc: round $round, markers on [llength [lsort -unique $names]] signal nets,\
-    [llength $blockages] areas blocked, wires of [destroy_routed_wires $block] nets destroyed"
-  route_in_rounds $block "eco drc" $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_ROUNDS) 0 \
-    $::env(LOG_DIR)/eco_5_drc_route_$round.log $::env(REPORTS_DIR)/eco_5_drc_route_$round.rpt \
-    [file rootname $::env(ECO_DRC_ODB)]-failed.odb
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
+  close $stream
+  if {[llength $markers] > 0} {
+    file rename -force $::env(ECO_DRC_REPORT) $::env(ECO_DRC_REPORT).failed
+    error "eco drc: [llength $markers] markers remain in $::env(ECO_DRC_START)"
   }
-  set blockages {}
-  set markers [check $block round$round]
+  exit
+}
+
+set markers [check $block start]
+source $::env(ECO_DIR)/wire_patches.tcl
+if {[llength $markers] > 0} {
+  set nets [dict create]
+  foreach marker $markers {
+    if {![dict exists $wire_patches $marker]} {
+      error "eco drc: no wire patch for the marker $marker"
+    }
+    set patch [dict get $wire_patches $marker]
+    dict set nets [dict get $patch net] $patch
+  }
+  set def $::env(RESULTS_DIR)/eco_5_drc_before.def
+  write_def $def
+  set stream [open $def]
+  set text [read $stream]
+  close $stream
+  set patched $::env(RESULTS_DIR)/eco_5_drc_patch.def
+  set out [open $patched w]
+  puts $out "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN [$block getName] ;"
+  puts $out "UNITS DISTANCE MICRONS [$block getDbUnitsPerMicron] ;\nNETS [dict size $nets] ;"
+  dict for {name patch} $nets {
+    # the net's routing as write_def gives it, one segment a line
+    set start [string first "\n    - $name " $text]
+    if {$start < 0} {
+      error "eco drc: net $name is not in $def"
+    }
+    set end [string first " ;\n" $text $start]
+    set entry [string range $text $start $end]
+    set routed [string first "+ ROUTED " $entry]
+    if {$routed < 0} {
+      error "eco drc: net $name has no routing in $def"
+    }
+    set lines [lmap line [split [string range $entry $routed+9 end] "\n"] {string trim $line}]
+    set lines [lmap line $lines {expr {$line eq "" ? [continue] : $line}}]
+    set lines [linsert [lrange $lines 1 end] 0 "NEW [lindex $lines 0]"]
+    foreach segment [dict get $patch remove] {
+      set index [lsearch -exact $lines $segment]
+      if {$index < 0 || [lsearch -exact [lreplace $lines $index $index] $segment] >= 0} {
+        error "eco drc: net $name has not exactly one segment \"$segment\""
+      }
+      set lines [lreplace $lines $index $index]
+    }
+    foreach segment [dict get $patch add] {
+      lappend lines $segment
+    }
+    set first [regsub {^NEW } [lindex $lines 0] ""]
+    puts $out "- $name + ROUTED $first"
+    foreach line [lrange $lines 1 end] {
+      puts $out "  $line"
+    }
+    puts $out "  ;"
+    puts "eco drc: net $name, [llength [dict get $patch remove]] segments out,\
+      [llength [dict get $patch add]] in: [dict get $patch reason]"
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  puts $out "END NETS\nEND DESIGN"
+  close $out
+  read_def -floorplan_initialize $patched
 }
 if {![design_is_routed -verbose]} {
   error "eco drc: unrouted nets remain"

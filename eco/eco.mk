@@ -65,7 +65,7 @@ ECO_ROUTE_END_ITER ?= 0
 # With ECO_POST = 1 a second repair and route follow the route stage: repair on the routed ECO's
 # own extraction, with the clock nets' parasitics of the frozen wires, and a route on the routed
 # ECO's guides, those of the clock nets taken from the frozen database, a check of that route by the
-# router's checker with the nets of its markers routed again, and then a pass by threshold voltage
+# router's checker with scripted wire edits for its markers, and then a pass by threshold voltage
 # alone on the extraction of the result.
 ECO_POST ?= 1
 
@@ -92,7 +92,7 @@ eco-swap: $(ECO_RESULTS)/eco_1_swap.odb
 eco-repair: $(ECO_RESULTS)/eco_2_repair.odb
 eco-route: $(ECO_RESULTS)/eco_3_route.odb
 eco-post: $(ECO_RESULTS)/eco_6_vt.odb
-eco-drc: $(ECO_RESULTS)/eco_5_drc.odb
+eco-drc: $(ECO_RESULTS)/eco_5_drc.txt
 eco-finish: $(ECO_RESULTS)/6_final.gds
 
 ECO_ROUTED := $(if $(filter 1,$(ECO_POST)),$(ECO_RESULTS)/eco_6_vt.odb,$(ECO_RESULTS)/eco_3_route.odb)
@@ -129,19 +129,20 @@ $(ECO_RESULTS)/eco_5_route.odb: $(ECO_RESULTS)/eco_4_repair.odb eco/route.tcl fl
 	  ECO_START_ODB=$(ECO_RESULTS)/eco_3_route.odb ECO_REPAIR_ODB=$< ECO_ROUTE_SCOPE=all \
 	  ECO_CLOCK_GUIDES=$(ECO_FROZEN)/6_final.odb ECO_ROUTE_ODB=$@
 
-# markers that the router left without reporting them, found by its checker on the whole design;
-# their nets routed again with the marker's area blocked
-ECO_DRC_ROUNDS ?= 3
-ECO_DRC_WIDEN_UM ?= 0.02
-
-$(ECO_RESULTS)/eco_5_drc.odb: $(ECO_RESULTS)/eco_5_route.odb eco/drc_fix.tcl
+# markers that the router left without reporting them, found by its checker on the whole design
+# and mended by the scripted wire edits of eco/wire_patches.tcl
+$(ECO_RESULTS)/eco_5_drc.odb: $(ECO_RESULTS)/eco_5_route.odb eco/drc_fix.tcl eco/wire_patches.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=eco_5_drc $(ECO_STAGES) \
-	  ECO_DRC_START=$< ECO_DRC_ROUNDS=$(ECO_DRC_ROUNDS) ECO_DRC_WIDEN_UM=$(ECO_DRC_WIDEN_UM) ECO_DRC_ODB=$@
+	  ECO_DRC_START=$< ECO_DRC_ODB=$@
+
+$(ECO_RESULTS)/eco_5_drc.txt: $(ECO_RESULTS)/eco_5_drc.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=eco_5_drc_check $(ECO_STAGES) \
+	  ECO_DRC_START=$< ECO_DRC_REPORT=$@
 
 # the last misses by threshold voltage alone, on the second route's own extraction
 ECO_VT_MARGIN_PS ?= 3
 
-$(ECO_RESULTS)/eco_6_route.spef: $(ECO_RESULTS)/eco_5_drc.odb
+$(ECO_RESULTS)/eco_6_route.spef: $(ECO_RESULTS)/eco_5_drc.odb $(ECO_RESULTS)/eco_5_drc.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_6_extract \
 	  ECO_ODB=$< ECO_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$@
 
