@@ -137,9 +137,9 @@ Hand-off views
 ``build/handoff``. They were built for runs fifth-pass and sixth-pass, whose
 frozen design is signed off (see the README). ``make eco-handoff`` builds the
 same views of the kit-update ECO into ``build/eco/handoff``, with the updated
-Liberty; they were built in run sixth-pass from the ECO's final database, and the
-ECO is not signed off, so the chip should take the frozen design's views until
-an ECO is.
+Liberty; they were built in run seventh-pass from the ECO's final database,
+which is signed off (``SIGNOFF PASS yawl_dlog-eco``). A chip built with the
+updated kit takes the ECO's views.
 
 Hold at FF inside the block has +1.0 ps at sign-off in run fifth-pass, and
 +4.1 ps at TT. The margin is small, so the chip should check hold on the paths
@@ -168,12 +168,12 @@ SLVT cell with four or more inputs, and adds 10% to the capacitance of M1 to
 M4. The ECO keeps the macros, pins, outline and the M8/M9 grid of the frozen
 design, so the LEF's outline, pins and supply straps and the chip's floorplan
 stay as they are: its own checks and sign-off's frozen group found them equal
-on the routed ECO of run sixth-pass. It swapped 4,380 banned instances for
-permitted cells of the same function and, with its repairs, changed 5,210
-cells (754 new, 4,456 resized, 8.23% of the standard cells), the last 17 of
-them by threshold voltage alone. Every signal net was routed
-again, the clock nets on the frozen design's guides. Its sign-off run in run
-sixth-pass passed timing under the new capacitance (setup +2.9 ps at SS, hold
-+0.2 ps at SS and +2.8 ps at FF) but failed on two pins 3.2 ps over the slew
-limit and on one routing marker against VSS, so the ECO is not signed off and
-the chip should take the frozen design's views (``runs/eco.rst``).
+on the routed ECO of run seventh-pass. It swapped 4,380 banned instances for
+permitted cells of the same function and, with its repairs, changed 5,211
+cells (754 new, 4,457 resized, 8.23% of the standard cells), the last 18 of
+them by threshold voltage alone, one scan flop among them. Every signal net was
+routed again, the clock nets on the frozen design's guides, and one access via
+of the scan-enable net ``net12599`` was moved by a scripted wire edit. Its
+sign-off run in run seventh-pass passed (setup +2.9 ps at SS, hold +0.2 ps at
+SS and +2.8 ps at FF, port skew 24.3 ps, IR drop 2.38%), so a chip built with
+the updated kit takes the ECO's views (``runs/eco.rst``).

@@ -1,5 +1,5 @@
-Kit-update ECO, runs fifth-pass and sixth-pass
-==============================================
+Kit-update ECO, runs fifth-pass to seventh-pass
+===============================================
 
 The ECO of ``make signoff`` on the signed-off final database of the frozen
 design. ``make signoff`` runs ``make eco-kit`` and then ``make eco`` beside the
@@ -283,14 +283,109 @@ ran the last stage and the finish, and ``make eco-checks``) ended in
 Equivalence with the RTL, LVS, the frozen outline, macros, pins and grid,
 clocks, crossings, gate-level simulation and the bench passed on the ECO.
 
-Open:
+The last two misses
+-------------------
 
-- The two slew pins share the net ``_00923_``, driven by the QN pin of the
-  flop ``filter_bank1.evict_fifo.gen_lane[0].rd_row[2]`` (``SDFHx1``, RVT).
-  ``eco/vt_fix.tcl`` leaves flops and the clock tree as they are, so it did not
-  change this driver; its LVT flavour is permitted and has the same outline.
-- The routing marker lies between a signal wire and VSS on M3, and neither
-  route stage's router reported it; the frozen design's routes have none.
-  Rerouting ``net12599`` alone was not tried.
-- Both misses need a new finish and sign-off run, which did not fit in this
-  run.
+Both were worked on run sixth-pass's ECO databases, by hand in that checkout
+with the commits bddb053 and 4cceb2d, before run seventh-pass reached the ECO.
+
+Slew. The two pins share the net ``_00923_``, driven by the QN pin of the flop
+``filter_bank1.evict_fifo.gen_lane[0].rd_row[2]`` (``SDFHx1``, RVT).
+``eco/vt_fix.tcl`` left flops as they were. It now lets a slew driver take LVT
+where the kit update bans its SLVT flavour, which is so for every ``SDFH``, and
+a register qualifies as a slew driver when the net that it drives is not a
+clock net; the swap is kept only where setup and hold at SS and FF stay within
+the 3 ps margin. On the same database the pass swapped 18 cells, the flop among
+them (``SDFHx1_ASAP7_75t_R`` to ``_L``), and left 0 pins over the limit less
+its margin, with setup +2.9 ps and hold +0.2 / +2.8 ps at SS / FF, as before.
+
+Routing marker. The router's checker (``drt::check_drc``), run on the written
+database, reports the M3 marker between VSS and ``net12599`` that the router's
+own count of 0 had left out. ``net12599`` is a scan-enable net. The router's
+pin access put its access via on the M2 pin ``SE`` of the flop
+``csr.ring_cons_copy.q[19]`` at x = 50.769 um. That via's M3 enclosure lies
+3 nm from the M3 pad of a VSS via stack, which runs from the M2 rail to the
+M8/M9 straps (x = 50.603 to 50.757 um). The checker works in windows of 7 by
+7 gcells, and a window's edge cuts the shapes that cross it: a whole-design
+check with the database's gcell grid reported 343 markers, and the same check
+with the windows moved by half a window 992. The marker above was the only
+one in both. Three tries to route the net again, on the second route's
+database:
+
+- its wire destroyed and the marker's area (widened by 20 nm) blocked on M3,
+  the other wires kept: the router stopped with DRT-1231 (a pin without an
+  access point) on five pins of untouched nets, then on one more. With those
+  nets' wires destroyed too, it stayed at 54 markers after its 64 iterations,
+  and the next round had 334 after its first pass. The same with
+  ``-no_pin_access`` stopped on the same five pins;
+- every wire destroyed, the guides kept and the area blocked, as in the second
+  route stage: the pin access took the same access point inside the blockage.
+  The router then stayed at one marker from its 11th iteration on. This was
+  stopped in its second round;
+- a scripted wire edit, which is the new stage ``eco_5_drc``
+  (``eco/drc_fix.tcl`` and ``eco/wire_patches.tcl``). It runs the checker in
+  both windowings. Each marker that both report must have an entry in
+  ``eco/wire_patches.tcl``. For this marker the entry moves the access via two
+  M3 tracks east along the same pin, to x = 50.841 um, where M3 is free from
+  the pin up to the net's M2 wire at y = 52.605 um, and takes out the M3 wire
+  below that wire at x = 50.769 um. The net's wire is written again from its
+  ``write_def`` segments and read back. A second run of the checker, in a
+  session of its own (``eco_5_drc.txt``), then found 0 markers in both
+  windowings (342 and 991 in each alone). A check in the same session still
+  saw the old wire, since the router keeps the design that it read first.
+
+The check was seen to fail on a bad input: run on the second route's database
+before the edit, it stopped with ``eco drc: 1 markers remain``. The threshold
+voltage pass then runs on the edited database's own extraction.
+
+The sign-off run on the trial's final database (``signoff run
+signoff/yawl_dlog_eco.toml -j 6 --out build/signoff/eco_trial``, in run
+sixth-pass's checkout, without ``--record``) ended in ``SIGNOFF PASS
+yawl_dlog-eco: 30 passed``. ``make eco-checks`` on it: no banned instance
+among 64,035 standard cells; 754 added, 0 removed, 4,457 resized (8.23%);
+outline, 10 macros, 1,013 pins and 70,214 grid shapes equal; SLVT 10.35%.
+
+Run seventh-pass
+----------------
+
+``make signoff`` from a clean checkout of 0fef398 on an empty build folder, at
+8 threads, with bddb053 and 4cceb2d pulled into the checkout before its ECO
+started. The ECO's make had read ``eco/eco.mk`` of bddb053, whose rule for
+``eco_5_drc`` runs the same script without the separate check; the check
+(``make eco-drc``) was run by hand in the same checkout afterwards and wrote
+``markers 0`` (342 and 991 markers in the two windowings alone, 0 in both).
+The ECO reproduced the trial: the same marker before the edit, the same edit,
+18 cells by threshold voltage. ``signoff run signoff/yawl_dlog_eco.toml -j 12
+--record`` in ``make signoff`` ended in ``SIGNOFF PASS yawl_dlog-eco: 29
+passed``; the record is ``runs/signoff.csv``. The frozen design in the same
+run: ``SIGNOFF PASS yawl_dlog: 28 passed``, and ``--release`` (with
+``--out``) ``SIGNOFF PASS yawl_dlog: 29 passed``. The ECO's ``--release`` run
+was started after the record; its verdict is not in this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen design (sign-off, stock kit)
+     - ECO (sign-off, updated kit)
+   * - banned instances
+     - 4,380 (6.92%)
+     - 0
+   * - cells added / removed / resized
+     - \-
+     - 754 / 0 / 4,457, 8.23% of 63,281 (``make eco-checks``)
+   * - setup WNS at SS, func
+     - +14.5 ps
+     - +2.9 ps
+   * - hold WNS at SS / FF
+     - +9.0 / +1.0 ps
+     - +0.2 / +2.8 ps
+   * - pins over the 320 ps slew limit, routing markers
+     - 0, 0
+     - 0, 0
+   * - SLVT share, static IR drop
+     - 12.34%, 2.38%
+     - 10.35%, 2.38%
+   * - power, cell area, wire
+     - 121.85 mW, 9,360.26 um2, 487,996 um
+     - 122.04 mW, 9,538.89 um2, 496,100 um

@@ -23,7 +23,7 @@ yawl_dlog-eco,bench_window_start_ns,2779
 yawl_dlog-eco,cell_area_um2,9538.89
 yawl_dlog-eco,core_area_um2,32998
 yawl_dlog-eco,die_area_um2,33804
-yawl_dlog-eco,eco_changed_cells_pct,8.23312
+yawl_dlog-eco,eco_changed_cells_pct,8.2347
 yawl_dlog-eco,excepted_endpoints,5951
 yawl_dlog-eco,exceptions,11
 yawl_dlog-eco,hold_slack_ns,0.000218

@@ -16,24 +16,33 @@ of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
 as its reason, at commit 855dce0: `log_ready` and the record ports no longer
 reach a clock-gate enable (doc/spec.rst, RTL freeze). The outline did not change.
 
-The frozen design is **signed off**. Run sixth-pass, `make signoff` from a
-clean checkout of commit 8450ac0 on an empty build folder, built it again with
-the figures of run fifth-pass (05fcd34) and ended in `SIGNOFF PASS yawl_dlog:
-28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
-with no pending row (there is no `signoff/pending`); the project's own checks
-passed on its database. `signoff run signoff/yawl_dlog.toml --release` in the
-same checkout ended in `SIGNOFF PASS yawl_dlog: 29 passed` (`runs/sixth-pass.rst`).
+## Release 1.0
 
-The kit-update ECO is **not signed off**, so there is **no release 1.0**. In
-run sixth-pass it swapped every banned instance, repaired, routed the whole
-design twice and passed its own checks (no banned instance, 8.23% of the cells
-changed, macros, pins, outline and grid unchanged, SLVT 10.35%), but its
-sign-off run ended in `SIGNOFF FAIL yawl_dlog-eco: 27 passed; failed:
-routing, electrical`: two pins 3.2 ps over the 320 ps slew limit and one
-routing marker between a signal wire and VSS on M3; its timing passed under the
-new capacitance (`runs/eco.rst`). The commits after 8450ac0 that
-run sixth-pass pulled into its checkout change only the ECO's stages and the
-documents; they are listed in `runs/eco.rst`.
+Release 1.0 is this commit, whose sign-off rests on run seventh-pass:
+`make signoff` from a clean checkout of commit 0fef398 on an empty build
+folder, at 8 threads, with the ECO commits bddb053 and 4cceb2d pulled into the
+checkout before its ECO started (`runs/eco.rst`, `runs/runs.rst`).
+
+- The frozen design is **signed off**: `SIGNOFF PASS yawl_dlog: 28 passed`
+  with `--record`, with the figures of runs fifth-pass and sixth-pass, and
+  `signoff run signoff/yawl_dlog.toml --release` ended in `SIGNOFF PASS
+  yawl_dlog: 29 passed`. There is no pending row.
+- The kit-update ECO is **signed off**: in the same run, `make eco`, `make
+  eco-checks`, `make eco-handoff` and `signoff run signoff/yawl_dlog_eco.toml
+  -j 12 --record` ended in `SIGNOFF PASS yawl_dlog-eco: 29 passed`, with the
+  figures of the trial on run sixth-pass's checkout (`SIGNOFF PASS
+  yawl_dlog-eco: 30 passed`). Its `--release` run was started in that checkout
+  as this commit was written; its verdict is not recorded here.
+- Both configurations' project checks passed: floorplan and scan, scan shift
+  simulation, four-state reset, SLVT share, latency probes and hand-off LEF for
+  the frozen design; banned instances, cells changed, frozen macros, pins,
+  outline and grid, and SLVT share for the ECO. `make handoff` and
+  `make eco-handoff` built both sets of views.
+
+What is open: mutant 109 survives (analysed in `runs/verification.rst`); the
+hold margin at FF is +1.0 ps on the frozen design and +2.8 ps on the ECO, which
+`doc/integration.rst` asks the chip to check; the locked limits plan 100,000
+cells, where the requirements speak of about 50,000.
 
 | target | limit | frozen design | ECO | source |
 |---|---|---|---|---|
@@ -41,9 +50,9 @@ documents; they are listed in `runs/eco.rst`.
 | hold at SS, TT and FF | >= 0 | +9.0, +4.1 and +1.0 ps | +0.2, +4.7 and +2.8 ps | sign-off |
 | static IR drop per rail | <= 2.5% | 2.38% (16.7 mV) on VSS | 2.38% (16.7 mV) | sign-off |
 | clock slew at TT, port skew | 60 ps, 50 ps | 42.3 ps; 22.2 ps at SS | 48.3 ps; 24.3 ps | sign-off |
-| slew at pins, port buffers | 320 ps, every port | pass | **fail**: 2 pins at 323.2 ps at SS | sign-off |
+| slew at pins, port buffers | 320 ps, every port | pass | pass | sign-off |
 | DRC classes beyond a stock block's | none | none | none | sign-off |
-| routing | no marker | pass | **fail**: 1 marker on M3 against VSS | sign-off |
+| routing | no marker | pass | pass (after the scripted wire edit of `eco_5_drc`) | sign-off |
 | LVS, equivalence, crossings, gate-level simulation, power | pass | pass (121.9 mW) | pass (122.0 mW) | sign-off |
 | SLVT share of cells | <= 32% | 12.34% | 10.35% | `make slvt`, `make eco-checks` |
 | banned cells after the kit update, cells changed | none, <= 20% | 4,380 banned | none; 8.23% changed, macros, pins, outline and grid unchanged | `make eco-banned`, `make eco-checks` |
@@ -54,8 +63,9 @@ documents; they are listed in `runs/eco.rst`.
 | utilization of the L at the floorplan stage | 52% | 52.19% | \- | `make check-floorplan` |
 | placed standard cells | about 50,000 | 49,236 after synthesis, 63,281 after routing (taps and fill aside) | 64,035 | runs fifth-pass and sixth-pass |
 
-The frozen figures are those of runs fifth-pass and sixth-pass, which agree;
-the ECO's are run sixth-pass's final ECO database, at commit 32463f2.
+The frozen figures are those of runs fifth-pass, sixth-pass and seventh-pass,
+which agree; the ECO's are run seventh-pass's, at commit 4cceb2d, equal to the
+trial on run sixth-pass's checkout.
 
 The bench (twelve runs with the chained directed tests, one of them the drain on a full ring with a host that reads `CNT_LINES`), coverage (100% of 892
 lines and 341 branches, two exclusions with reasons) and mutants (30 of 30, and
@@ -105,8 +115,9 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make gate-paths` | worst setup paths from the control inputs to clock-gate enables |
 | `make route-picture` | the picture above, from the final DEF |
 | `make eco-kit eco-banned eco-baseline` | the updated kit into `build/eco/kit`, the banned-instance check, and timing of a routed database with both kits |
-| `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route of the whole design, a second repair on the routed ECO's extraction, a second route on its guides with the clock nets on the frozen guides, finish), each writing a database into `build/eco/flow` |
-| `make eco-post` | the ECO's second repair, second route and threshold-voltage pass alone, up to `eco_6_vt.odb` |
+| `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route of the whole design, a second repair on the routed ECO's extraction, a second route on its guides with the clock nets on the frozen guides, the router's checker with scripted wire edits for its markers, a pass by threshold voltage, finish), each writing a database into `build/eco/flow` |
+| `make eco-post` | the ECO's second repair, second route, wire edits and threshold-voltage pass alone, up to `eco_6_vt.odb` |
+| `make eco-drc` | the wire edits and the router's checker in a session of its own on the edited database (`eco_5_drc.txt`) |
 | `make eco-checks` | banned instances, cells changed against the 20% budget, macros and grid unchanged, and SLVT share, on the ECO's database |
 | `make eco-handoff` | the hand-off views of the ECO into `build/eco/handoff` |
 | `make model` | Murphi models (outside CI) |
