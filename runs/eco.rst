@@ -360,7 +360,12 @@ The ECO reproduced the trial: the same marker before the edit, the same edit,
 passed``; the record is ``runs/signoff.csv``. The frozen design in the same
 run: ``SIGNOFF PASS yawl_dlog: 28 passed``, and ``--release`` (with
 ``--out``) ``SIGNOFF PASS yawl_dlog: 29 passed``. The ECO's ``--release`` run
-was started after the record; its verdict is not in this record.
+(``signoff run signoff/yawl_dlog_eco.toml --release -j 14 --out
+build/signoff/release_eco``) on the same build ended in ``SIGNOFF PASS
+yawl_dlog-eco: 30 passed``, with the figures of the record (setup +2.9 ps, hold
++0.2 ps, power 122.04 mW, 8.23% of cells changed). Its first start was stopped
+after the check ``frozen``, before it gave a verdict; it was run again from the
+start.
 
 .. list-table::
    :header-rows: 1

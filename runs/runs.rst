@@ -150,7 +150,7 @@ A dash means the run did not reach the stage that gives the figure.
      - sixth-pass.rst, eco.rst
    * - seventh-pass
      - 0fef398, ``make signoff`` from a clean checkout on an empty build folder (ECO commits bddb053 and 4cceb2d pulled in); RTL 855dce0
-     - frozen: whole sign-off, SIGNOFF PASS and ``--release`` PASS; ECO: SIGNOFF PASS with ``--record``
+     - frozen: whole sign-off, SIGNOFF PASS and ``--release`` PASS; ECO: SIGNOFF PASS with ``--record`` and ``--release`` PASS
      - +14.5 (ECO +2.9)
      - 0 (ECO 0)
      - +1.0 at FF (ECO +2.8 at FF, +0.2 at SS)

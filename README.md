@@ -18,10 +18,14 @@ reach a clock-gate enable (doc/spec.rst, RTL freeze). The outline did not change
 
 ## Release 1.0
 
-Release 1.0 is this commit, whose sign-off rests on run seventh-pass:
-`make signoff` from a clean checkout of commit 0fef398 on an empty build
-folder, at 8 threads, with the ECO commits bddb053 and 4cceb2d pulled into the
-checkout before its ECO started (`runs/eco.rst`, `runs/runs.rst`).
+Release 1.0 is built from commit 4cceb2d; the commits after it change only
+documents and the sign-off record `runs/signoff.csv`. Its sign-off rests on run
+seventh-pass: `make signoff` from a clean checkout of commit 0fef398 on an
+empty build folder, at 8 threads, with the ECO commits bddb053 and 4cceb2d
+pulled into the checkout before its ECO started, so that the checkout held the
+tree of 4cceb2d (`runs/eco.rst`, `runs/runs.rst`; the `--release` output is in
+`runs/release-1.0.rst`). Both configurations ended in SIGNOFF PASS with
+`--release` on that build.
 
 - The frozen design is **signed off**: `SIGNOFF PASS yawl_dlog: 28 passed`
   with `--record`, with the figures of runs fifth-pass and sixth-pass, and
@@ -31,8 +35,9 @@ checkout before its ECO started (`runs/eco.rst`, `runs/runs.rst`).
   eco-checks`, `make eco-handoff` and `signoff run signoff/yawl_dlog_eco.toml
   -j 12 --record` ended in `SIGNOFF PASS yawl_dlog-eco: 29 passed`, with the
   figures of the trial on run sixth-pass's checkout (`SIGNOFF PASS
-  yawl_dlog-eco: 30 passed`). Its `--release` run was started in that checkout
-  as this commit was written; its verdict is not recorded here.
+  yawl_dlog-eco: 30 passed`). `signoff run signoff/yawl_dlog_eco.toml
+  --release -j 14`, on the same build, ended in `SIGNOFF PASS yawl_dlog-eco:
+  30 passed` (not applicable: antenna, rebuilt, levels, faults).
 - Both configurations' project checks passed: floorplan and scan, scan shift
   simulation, four-state reset, SLVT share, latency probes and hand-off LEF for
   the frozen design; banned instances, cells changed, frozen macros, pins,
@@ -42,7 +47,12 @@ checkout before its ECO started (`runs/eco.rst`, `runs/runs.rst`).
 What is open: mutant 109 survives (analysed in `runs/verification.rst`); the
 hold margin at FF is +1.0 ps on the frozen design and +2.8 ps on the ECO, which
 `doc/integration.rst` asks the chip to check; the locked limits plan 100,000
-cells, where the requirements speak of about 50,000.
+cells, where the requirements speak of about 50,000. That limit is the ceiling
+of sign-off's check `size` (at most 1.5 times the planned cells); the design
+has 49,236 synthesised cells, under the ceiling that 50,000 would give
+(75,000). It is not a row in `signoff/pending`, because sign-off fails a
+pending row under which nothing fails (seen on a trial run of `--only
+lock,size` with that row).
 
 | target | limit | frozen design | ECO | source |
 |---|---|---|---|---|
