@@ -74,3 +74,8 @@ min = 2000
 [[goal]]
 figure = "die_area_um2"
 max = 33805
+
+# release 1.1: power on the workload, at most 118 mW (release 1.0: 121.85 mW, ECO 122.04 mW)
+[[goal]]
+figure = "power_mw"
+max = 118.0
