@@ -80,12 +80,13 @@ finish:
 flow-report:
 	$(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=report_$(STAGE) REPORT_STAGE=$(STAGE)
 
-# insertion delay and skew of each clock over every register, at SS and TT (STAGE=4_cts)
+# insertion delay and skew of each clock over every register, at SS and TT (STAGE=4_cts), and the
+# clock tree's targets at SS; fails when a target is missed that signoff/pending does not list
 clock-report:
-	set -e; for corner in slow typ; do \
+	status=0; for corner in slow typ; do \
 	  $(ORFS) run NUM_CORES=2 CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
-	    CLOCK_STAGE=$(STAGE) RUN_LOG_NAME_STEM=clock_$(STAGE)_$$corner | grep -E "^CLOCK|^  |clock report"; \
-	done
+	    CLOCK_STAGE=$(STAGE) RUN_LOG_NAME_STEM=clock_$(STAGE)_$$corner | grep -E "^CLOCK|^  |clock report" || status=1; \
+	done; exit $$status
 
 # worst setup paths from the control inputs to clock-gate enables, final database, SS
 gate-paths:

@@ -2,6 +2,10 @@
 # database of one stage (CLOCK_STAGE, for example 4_cts or 6_final). Registers are also grouped by
 # the clock gate above them, or "free" for those on no gate, so that gated and free branches can be
 # compared. Sign-off judges skew only at port registers; this covers all of them.
+#
+# The clock tree's own targets are judged at the slow corner: the mean insertion delay and the skew
+# of clk over every register, and the number of hold cells in the database. A target that is missed
+# fails the report, unless signoff/pending has a row for its key, which then reads PENDING.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(CLOCK_STAGE)
@@ -14,11 +18,14 @@ foreach file $::env(TIMING_SDC_FILES) {
 set_propagated_clock [all_clocks]
 if {$stage eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
 } else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  # The placement estimate read the tree 100 to 150 ps early against global routes, so the tree
+  # stage is routed globally as the clock balance routes it.
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -clock M5-M7
+  set_routing_layers -signal M2-M7
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 }
 
 # the clock gate above a register's clock pin, walking up through buffers and inverters
@@ -52,6 +59,43 @@ proc stats {values} {
   return [list $n [lindex $sorted 0] [expr {$sum / $n}] [lindex $sorted end]]
 }
 
+# own targets: key, limit, unit
+set ::targets {
+  clk_insertion_mean_ss 350.0 ps
+  clk_skew_ss           60.0  ps
+  hold_cells            3000  cells
+}
+set ::pending_keys {}
+set pending_file $::env(PROJECT_ROOT)/signoff/pending
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
+      lappend ::pending_keys $key
+    }
+  }
+  close $channel
+}
+set ::missed 0
+proc judge {key value} {
+  foreach {name limit unit} $::targets {
+    if {$name ne $key} {
+      continue
+    }
+    if {$value <= $limit} {
+      set verdict MET
+    } elseif {$key in $::pending_keys} {
+      set verdict PENDING
+    } else {
+      set verdict MISSED
+      incr ::missed
+    }
+    puts [format "CLOCK TARGET %-22s %10.1f %s, at most %s: %s" $key $value $unit $limit $verdict]
+    return
+  }
+  error "clock report: no target $key"
+}
+
 sta::find_timing_cmd 1
 set corner [lindex $::env(CORNERS) 0]
 set failed 0
@@ -78,6 +122,10 @@ foreach clock {clk ring_clk} {
   lassign [stats $arrivals] n low mean high
   puts [format "CLOCK %s %s %s registers %d insertion min %.1f mean %.1f max %.1f ps skew %.1f ps" \
     $stage $corner $clock $n $low $mean $high [expr {$high - $low}]]
+  if {$clock eq "clk" && $corner eq "slow"} {
+    judge clk_insertion_mean_ss $mean
+    judge clk_skew_ss [expr {$high - $low}]
+  }
 
   # branches by mean arrival against the clock's mean, widest first
   set rows {}
@@ -105,7 +153,23 @@ foreach clock {clk ring_clk} {
     }
   }
 }
+# hold cells: the instances that hold repair names hold*, at every stage
+set hold_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+puts "CLOCK $stage hold cells $hold_cells"
+if {$corner eq "slow"} {
+  judge hold_cells $hold_cells
+}
+
 if {$failed} {
   puts "CLOCK FAIL: $failed clocks or pins without an arrival"
+  exit 1
+}
+if {$::missed} {
+  puts "CLOCK FAIL: $::missed targets missed"
   exit 1
 }
