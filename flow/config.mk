@@ -70,7 +70,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+# clock gate subtrees: a driver at each gate and a leaf buffer for each 16 registers, a gate cloned
+# for each 8 leaves
+export GATE_LEAF_SINKS = 16
+export GATE_LEAVES = 8
+export GATE_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export GATE_DRIVER = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 50 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

@@ -18,3 +18,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts setup: [llength $::macro_clock_pins] macro clock pins held back from the tree"
+
+source $::env(PROJECT_ROOT)/flow/gate_trees.tcl
