@@ -58,8 +58,9 @@ proc walk {point flops} {
   return $order
 }
 
-# Flops are grouped by the leaf net on their clock pins. From the scan ports, the walk takes the
-# nearest group next, counting a group under another clock gate as farther by the gate penalty.
+# Flops are grouped by the leaf net on their clock pins. From the scan port, the walk goes on to
+# the nearest group, with the gate penalty on groups under another clock gate, and through each
+# group by nearest neighbour.
 proc chain_order {clock start} {
   set groups [dict create]
   foreach flop [scan_flops $clock] {
@@ -112,7 +113,6 @@ proc output_net {inst} {
   return $net
 }
 
-# Nets that a chain leaves are collected by name and checked once every chain is stitched.
 proc stitch {index clock chain} {
   set block [ord::get_db_block]
   set previous [[$block findBTerm scan_in\[$index\]] getNet]
@@ -152,8 +152,9 @@ stitch 15 ring_clk $ring_flops
 close $::report
 
 # unloaded nets
-# A net that lost its last load goes, and so does a buffer or inverter that drove only that net,
-# which repair put on the longer links of the first stitch.
+# A net that lost its last load is removed with any buffer or inverter that drove only that net,
+# such as repair's buffers on the long links of the first stitch. Nets are kept by name, because
+# removing one net's buffers can remove another net on the list.
 set removed 0
 foreach name [lsort -unique $::loose] {
   set net [$block findNet $name]
