@@ -527,6 +527,13 @@ Clock gates are ``dlog_clock_gate`` (``ICGx1_ASAP7_75t_R``) on register groups
 of eight bits or more that share one enable. ``scan_en`` forces all gates
 open.
 
+Below each gate of ``clk`` the layout has two levels of its own: a
+``BUFx12`` driver beside the gate and a ``BUFx8`` leaf at the centre of each
+group of up to 16 nearby registers. A gate whose registers need more than
+eight leaves is copied, one copy for each region, each on the same enable.
+The tree builder makes only the tree above the gates and the free registers,
+and the gates of ``ring_clk`` keep its own subtrees.
+
 Only a handshake's request, acknowledge and held data cross between the
 domains. Request and acknowledge pass through a two-flop ``dlog_sync``. The
 held data are stable for at least two cycles of the receiving clock before
@@ -535,8 +542,9 @@ the synchronized request acts on them. The crossings are bounded with
 
 The block has full scan with 16 chains. Chains 0 to 14 run on ``clk`` and
 chain 15 on ``ring_clk``. Flops are swapped to ``SDFH`` scan flops in the
-floorplan stage and the chains are stitched by location after global
-placement. The 12 synchronizer and reset synchronizer flops stay out of the
+floorplan stage, the chains are stitched by location after global placement
+and stitched again once the clock tree is built, so that a link stays under
+one leaf buffer or clock gate wherever location allows. The 12 synchronizer and reset synchronizer flops stay out of the
 chains. In run trial-place the chains hold 12,313 flops, 764 or 765 in each
 ``clk`` chain and 841 in chain 15. The two modes are given below.
 

@@ -151,7 +151,7 @@ proc arrival_summary {arrivals} {
 set root [[$block findBTerm clk] getNet]
 set arrivals [register_arrivals clk]
 set values [lsort -real [dict values $arrivals]]
-set target [lindex $values [expr {[llength $values] * 9 / 10}]]
+set target [lindex $values [expr {[llength $values] * $::env(CLOCK_BALANCE_PERCENTILE) / 100}]]
 puts "clock balance: clk before, [arrival_summary $arrivals], target [format %.1f [expr {$target * 1e12}]] ps"
 set index 0
 for {set round 1} {$round <= 8} {incr round} {

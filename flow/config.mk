@@ -76,6 +76,8 @@ export GATE_LEAF_SINKS = 16
 export GATE_LEAVES = 8
 export GATE_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 export GATE_DRIVER = BUFx12_ASAP7_75t_L
+# The balance lifts the early branches to this percentile of the register arrivals at SS.
+export CLOCK_BALANCE_PERCENTILE = 90
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -macro_clustering_size 8 -macro_clustering_max_diameter 50 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"

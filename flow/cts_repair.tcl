@@ -214,6 +214,14 @@ check_placement -verbose
 
 source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 detailed_placement
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+
+# The constraints are read again on the balance's global routes, so that the port budgets of this
+# stage's SDC count from the register nearest the mean arrival of the balanced tree.
+foreach file $::env(FLOW_SDC_FILES) {
+  source $file
+}
+set_false_path -setup -from [get_ports scan_en]
 
 # setup repair
 # Hold waits for the global-route stage, where the clock arrivals are those of the balanced tree

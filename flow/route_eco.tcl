@@ -7,14 +7,6 @@ source [file join [file dirname [file normalize [info script]]] incremental_rout
 set prefix "route eco"
 set block [ord::get_db_block]
 
-# the flow's constraints with the built tree, loop margins included
-set ::clock_tree_built 1
-foreach file $::env(FLOW_SDC_FILES) {
-  source $file
-}
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
 # The incremental router starts first: it makes global routes the source of the estimates, which
 # then go back to placement, so that the extracted wires count.
 source $::env(FASTROUTE_TCL)
@@ -27,6 +19,15 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
 }
+
+# the flow's constraints with the built tree, loop margins included, read after the extracted
+# wires so that the port budgets count from the register nearest the mean arrival on them
+set ::clock_tree_built 1
+foreach file $::env(FLOW_SDC_FILES) {
+  source $file
+}
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_state {when} {

@@ -1,14 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 
-# constraints with the built tree
-set ::clock_tree_built 1
-foreach file $::env(FLOW_SDC_FILES) {
-  source $file
-}
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
 # extracted wires at both corners
 # The platform has one set of extraction rules, so the same SPEF serves the slow and the fast corner.
 set spef $::env(RESULTS_DIR)/5_2_route_drt.spef
@@ -18,6 +10,17 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# constraints with the built tree
+# They are read after the extracted wires, because the port budgets count from the register that
+# is nearest the mean clock arrival when they are read. Read before, that register was chosen on
+# arrivals without wires, while sign-off chooses it on the extracted wires of each corner.
+set ::clock_tree_built 1
+foreach file $::env(FLOW_SDC_FILES) {
+  source $file
+}
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 proc report_slack {when} {
   foreach corner {slow fast} {
