@@ -121,10 +121,10 @@ signoff: check-cases
 	$(MAKE) finish
 	$(MAKE) check-floorplan PLACED_ODB=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) probes xstate scan-sim slvt handoff macro-paths route-picture
-	$(MAKE) clock-report STAGE=6_final
 	$(MAKE) gate-paths
 	$(MAKE) eco-kit
 	status=0; \
+	$(MAKE) clock-report STAGE=6_final || status=1; \
 	$(MAKE) eco > $(BUILD)/eco.log 2>&1 & eco=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
 	wait $$eco || { tail -30 $(BUILD)/eco.log; echo "make signoff: the ECO stopped, see $(BUILD)/eco.log"; exit 1; }; \
