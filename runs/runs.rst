@@ -158,3 +158,23 @@ A dash means the run did not reach the stage that gives the figure.
      - none beyond a stock block's; ECO 0 routing markers after its wire edit
      - 9,360 (ECO 9,539)
      - eco.rst
+   * - scan-restitch-trial
+     - a669835 on a tree stage of 78871d7's flow
+     - global route, release 1.0's tree with the chains stitched again
+     - -75.0 (flow's view)
+     - -1,398
+     - -6.6 at FF (flow's view)
+     - 0
+     - \-
+     - \-
+     - scan-restitch-trial.rst
+   * - clock-tree-trial
+     - 301554b's flow on a placement of 78871d7's
+     - global route with the new tree and chains
+     - +0.7 (flow's view)
+     - 0
+     - +8.7 at FF (flow's view)
+     - 0
+     - \-
+     - \-
+     - clock-tree-trial.rst

@@ -16,6 +16,35 @@ of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
 as its reason, at commit 855dce0: `log_ready` and the record ports no longer
 reach a clock-gate enable (doc/spec.rst, RTL freeze). The outline did not change.
 
+## Release 1.1, in progress
+
+Release 1.1 rebuilds the clock tree of `clk` and runs the kit-update ECO again
+on the new final database. It is not built yet: the frozen design and the ECO
+are signed off only as release 1.0 (below). The new tree was judged on trial
+runs of the tree and global-route stages from one placed database
+(`runs/clock-tree-trial.rst`):
+
+- Each clock gate of `clk` drives its registers through two levels of its own,
+  a driver at the gate and a leaf buffer for each group of up to 16 nearby
+  registers, and gates with more than eight leaves are copied by region. The
+  tree builder makes only the tree above the gates.
+- The scan chains are stitched again after the clock tree, within leaf
+  branches and clock gates where location allows
+  (`runs/scan-restitch-trial.rst`).
+- Every repair session reads the constraints after its parasitics, so that
+  the port budgets count from the register that sign-off picks.
+
+| figure, global-route stage | release 1.0 flow | release 1.1 flow | target |
+|---|---|---|---|
+| `clk` mean insertion at SS | 505.9 ps (tree stage) | 374.9 ps | at most 350 ps at the final stage |
+| `clk` skew at SS over every register | 158.2 ps (tree stage) | 101.5 ps | at most 60 ps at the final stage |
+| hold cells | 8,351 | 1,627 | at most 3,000 |
+| standard cells | 63,140 | 54,361 | |
+| setup and hold WNS in the flow | -35.8 ps at SS, -43.6 ps at FF | +0.7 ps at SS, +8.7 ps at FF | |
+
+The 85 `PDN-0110` warnings of the floorplan stage are explained in
+`runs/grid-notch.rst`; the grid was left as it is.
+
 ## Release 1.0
 
 Release 1.0 is built from commit 4cceb2d; the commits after it change only
@@ -119,7 +148,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make slvt` | SLVT share of the final database |
 | `make handoff` | GDS, LEF with the L outline (read back), netlist, SPEF, SDC by mode and a Liberty view for each mode and corner, into `build/handoff` |
 | `make macro-paths` | worst paths at the regfile and staging macros, slow corner |
-| `make clock-report STAGE=6_final` | insertion delay and skew of each clock over every register, at SS and TT, by clock-gate branch |
+| `make clock-report STAGE=6_final` | insertion delay and skew of each clock over every register, at SS and TT, by clock-gate branch, and the tree's targets at SS (mean insertion of `clk` at most 350 ps, skew at most 60 ps, at most 3,000 hold cells); fails on a missed target that `signoff/pending` does not list |
 | `make gate-paths` | worst setup paths from the control inputs to clock-gate enables |
 | `make route-picture` | the picture above, from the final DEF |
 | `make eco-kit eco-banned eco-baseline` | the updated kit into `build/eco/kit`, the banned-instance check, and timing of a routed database with both kits |
