@@ -113,10 +113,38 @@ out; why the timer did not move was not found. Groups cut at gaps moved the late
 530 to 434 ps. The 20 um leaf limit gained 14 ps at the maximum for 314 more
 leaves, so it was left out for power.
 
-A vectorless estimate at TT on the global routes of the tree stage
-(``report_power``, default activity) put the clock network at 11.4 mW for
-release 1.0's tree and 8.35 mW for the chosen one, and the block at 97.2 and
-94.2 mW.
+A vectorless estimate at TT (``report_power``, default activity, global
+routes) put the clock network at 11.4 mW for release 1.0's tree and 8.35 mW
+for the chosen one at the tree stage. At the global-route stage (below) it
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - release 1.0 flow
+     - new tree and chains
+   * - clock network
+     - 11.4
+     - 8.7
+   * - registers
+     - 18.3
+     - 20.2
+   * - logic
+     - 19.4
+     - 21.6
+   * - macros
+     - 49.9
+     - 49.9
+   * - block
+     - 98.9
+     - 100.0
+
+The registers' share rose with the new tree, perhaps through a slower clock
+slew at leaves of 16 registers, and the logic's with the longer scan links.
+Neither cause was checked. The estimate does not use the workload's activity,
+so it says nothing firm about the power goal of 118 mW, which only sign-off's
+figure on the workload decides.
 
 Port budgets and the reference register
 ---------------------------------------
@@ -215,8 +243,76 @@ Copying gates at such gaps removed it but made the tree above the gates
 deeper (table above), so a targeted copy or a leaf fed from the tree above
 is the next step for the skew.
 
+Detailed route
+--------------
+
+The same build went on through ``make detailed-route``: the router reached 0
+markers, and route repair on the router's extraction read setup -21.3 ps at SS
+and hold -4.2 ps at FF before its 69 threshold-voltage swaps and 2 hold swaps,
+and +2.6 ps and +0.6 ps after them (release 1.0: +0.4 ps and -45.7 ps after
+129 swaps). ``scripts/clock_report.tcl`` on the router's database with its
+extraction, before the post-route stage::
+
+   CLOCK 5_2_route_drt slow clk registers 12018 insertion min 316.0 mean 350.8 max 419.0 ps skew 103.1 ps
+   CLOCK 5_2_route_drt typ clk registers 12018 insertion min 225.4 mean 253.6 max 313.4 ps skew 88.1 ps
+   CLOCK 5_2_route_drt hold cells 1627
+
+The mean at SS is 0.8 ps over its target and the skew 43 ps over. The latest
+branches are rows of bank 1's evict FIFO, lane 0
+(``filter_bank1.evict_fifo.gen_lane[0].gen_row[4]`` and ``gen_row[0]``, +46
+ps off the mean), the same lane that set the skew of release 1.0. Their cause
+was not found. The post-route stage's clock trim, which aims the port
+registers at their 75th percentile, moved the 1,003 port registers from 319.8 to 385.0 ps (mean
+356.0 ps) to 358.9 to 433.5 ps (mean 377.1 ps) over four rounds. The jump of
+the maximum in its second round was not looked into, and at 56 ps over the
+mean it would break sign-off's port skew of 30 ps.
+
+Final stage
+-----------
+
+The post-route stage and ``make finish`` completed in the same build (router 0
+markers after its reroute, 425 new and 68 resized cells). The post-route
+stage's own report read setup +10.3 ps at SS and hold -0.8 ps at FF after its
+hold repair, from -58.3 ps at FF after the trim. On the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run fifth-pass)
+     - new tree and chains
+   * - ``clk`` insertion at SS, min / mean / max (ps)
+     - 424.9 / 461.3 / 543.7
+     - 309.7 / 355.3 / 472.9
+   * - ``clk`` skew at SS / TT (ps)
+     - 118.8 / 89.9
+     - 163.1 / 135.9
+   * - ``ring_clk`` skew at SS (ps)
+     - 18.6
+     - 21.3
+   * - hold cells
+     - 8,467
+     - 2,010
+   * - standard cells, taps and fill aside
+     - 63,281
+     - 54,786
+   * - SLVT share
+     - 12.34%
+     - 13.1%
+   * - setup and hold WNS in ``make flow-report`` (SS setup, SS hold, FF hold, ps)
+     - \-
+     - -16.4, -37.8, -19.5 (8 setup and 26 hold endpoints)
+
+``make flow-report`` reads the stage's SDC without reading the constraints
+again after the SPEF, so its port budgets count from the register chosen
+before the post-route stage. Sign-off was not run, so which of its misses
+sign-off would see is not known. The clock trim is the step to change first:
+the latest register moved from 419.0 ps after the router to 472.9 ps, and the
+trim left hold misses of up to 58.3 ps at FF for the hold repair. The picture
+of this trial's final database is ``runs/clock-tree-trial-route.png``.
+
 Not run
 -------
 
-Detailed routing, sign-off, power on the workload and the ECO were not run on
-the new tree in this trial.
+Sign-off, power on the workload, the project's checks on the final database
+and the ECO were not run on the new tree in this trial.

@@ -42,6 +42,12 @@ runs of the tree and global-route stages from one placed database
 | standard cells | 63,140 | 54,361 | |
 | setup and hold WNS in the flow | -35.8 ps at SS, -43.6 ps at FF | +0.7 ps at SS, +8.7 ps at FF | |
 
+The same trial went on to the final stage: `clk` insertion at SS of 355.3 ps
+(mean) with 163.1 ps of skew, and 2,010 hold cells. The post-route clock trim
+raised the latest branch from 419.0 to 472.9 ps, and the flow's own report
+shows setup and hold misses (-16.4 ps at SS, -19.5 ps at FF). Sign-off was not
+run on it.
+
 The 85 `PDN-0110` warnings of the floorplan stage are explained in
 `runs/grid-notch.rst`; the grid was left as it is.
 
