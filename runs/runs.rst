@@ -170,11 +170,11 @@ A dash means the run did not reach the stage that gives the figure.
      - scan-restitch-trial.rst
    * - clock-tree-trial
      - 301554b's flow on a placement of 78871d7's
-     - global route with the new tree and chains
-     - +0.7 (flow's view)
+     - final stage with the new tree and chains, no sign-off
+     - -16.4 (flow's final report; +0.7 at global route)
+     - -53.8
+     - -19.5 at FF (flow's final report; +8.7 at global route)
      - 0
-     - +8.7 at FF (flow's view)
-     - 0
-     - \-
+     - router 0 markers
      - \-
      - clock-tree-trial.rst
