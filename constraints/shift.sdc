@@ -12,9 +12,9 @@ set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # shift mode
-# Both scan controls are high while chains shift: every clock gate is open and both reset
-# synchronizers are bypassed to their pins.
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode is high in every test cycle and bypasses both reset synchronizers to their pins.
+# scan_en stays free, so that its paths to the scan flops and clock gates are timed here, at the
+# shift period and against its budget, for setup and hold.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Both resets are held high while chains shift. With scan_mode high they reach the gated transfer

@@ -186,7 +186,12 @@ An update takes an eviction from the input FIFO and looks up its set.
 * On a miss the group is written into the lowest invalid way, else into the
   way with the greatest age (the lowest index on a tie), whose group is
   evicted. That way is an aged one whenever the set holds one.
-* Every other aged way of the set is evicted as well.
+
+An update evicts no way but its victim. Other aged ways of the set stay until
+the sweep visits the set, a later miss takes them as its victim, or the drain.
+An update therefore pushes at most one eviction, as many as the run builder
+takes from the bank in a cycle, and updates at one a cycle never fill the
+eviction FIFO.
 
 The evictions of one operation enter the eviction FIFO in way order, way 0
 first, and operations keep their order. An evicted way is written as an
@@ -552,11 +557,13 @@ chains. In run trial-place the chains hold 12,313 flops, 764 or 765 in each
 mode    clk                  ring_clk                    controls
 ======  ===================  ==========================  ======================================
 func    1.0 ns               10 ns                       ``scan_en`` = ``scan_mode`` = 0
-shift   10 ns                10 ns                       ``scan_en`` = ``scan_mode`` = 1
+shift   10 ns                10 ns                       ``scan_mode`` = 1, ``scan_en`` timed
 ======  ===================  ==========================  ======================================
 
 In shift mode ``scan_mode`` also passes both reset pins straight past their
-synchronizers, so the tester controls all flops.
+synchronizers, so the tester controls all flops. ``scan_en`` is left free in
+that mode, so that its paths to the scan flops and clock gates are timed at
+the shift period against its 400 ps budget, for setup and for hold.
 
 Throughput and log bandwidth
 ============================

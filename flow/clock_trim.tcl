@@ -159,7 +159,7 @@ proc trim_summary {arrivals} {
 }
 
 # the trim of one clock; returns the number of buffers
-proc trim_clock {clock exclude percentile delay master rounds} {
+proc trim_clock {clock exclude percentile window delay master rounds} {
   set block [ord::get_db_block]
   set root [[$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
   set pins [trim_port_registers $clock $exclude]
@@ -168,6 +168,15 @@ proc trim_clock {clock exclude percentile delay master rounds} {
   }
   set arrivals [trim_arrivals $pins]
   set values [lsort -real [dict values $arrivals]]
+
+  # a tree that already holds every port register within the window is left alone
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set spread [expr {max($mean - [lindex $values 0], [lindex $values end] - $mean)}]
+  if {$spread <= $window} {
+    puts [format "clock trim: %s, %s, within %.1f ps of the mean, no trim" $clock [trim_summary $arrivals] \
+      [expr {$window * 1e12}]]
+    return 0
+  }
   set target [lindex $values [expr {int([llength $values] * $percentile / 100.0)}]]
   puts [format "clock trim: %s before, %s, target %.1f ps (percentile %s)" $clock [trim_summary $arrivals] \
     [expr {$target * 1e12}] $percentile]

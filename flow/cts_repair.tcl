@@ -221,6 +221,7 @@ source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
 foreach file $::env(FLOW_SDC_FILES) {
   source $file
 }
+# Setup from scan_en is timed only in the shift mode, at the shift period. Its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
 
 # setup repair

@@ -56,11 +56,13 @@ route-repair:
 # new and resized cells after detailed routing, with an incremental route of their nets
 # Setup keeps 10 ps: sign-off read the worst setup endpoint 3.2 ps worse than route repair did in
 # run third-pass. The clock trim aims the port registers of clk at the 75th percentile of their
-# arrivals at SS; a BUFx2 in front of a tree buffer added about 30 ps there.
+# arrivals at SS; a BUFx2 in front of a tree buffer added about 30 ps there. It runs only when a
+# port register lies more than 40 ps from their mean, which leaves 10 ps of sign-off's 50 ps window
+# for the other corners and sign-off's own extraction.
 ROUTE_ECO_SETTINGS := ROUTE_ECO_CLOCK_SLEW_PS=60 ROUTE_ECO_CLOCK_SLEW_MARGIN_PS=10 \
   ROUTE_ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L ROUTE_ECO_SETUP_MARGIN=10 ROUTE_ECO_HOLD_MARGIN=5 ROUTE_ECO_ROUNDS=5 ROUTE_ECO_WIDEN=2 \
   ROUTE_ECO_SCOPE=all ROUTE_ECO_END_ITER=0 \
-  ROUTE_ECO_TRIM_PERCENTILE=75 ROUTE_ECO_TRIM_DELAY_PS=30 ROUTE_ECO_TRIM_BUFFER=BUFx2_ASAP7_75t_R
+  ROUTE_ECO_TRIM_PERCENTILE=75 ROUTE_ECO_TRIM_WINDOW_PS=40 ROUTE_ECO_TRIM_DELAY_PS=30 ROUTE_ECO_TRIM_BUFFER=BUFx2_ASAP7_75t_R
 
 route-eco:
 	$(ORFS) run NUM_CORES=4 CORNERS=typ RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_2_clock_slew $(ROUTE_ECO_SETTINGS)

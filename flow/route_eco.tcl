@@ -26,6 +26,7 @@ set ::clock_tree_built 1
 foreach file $::env(FLOW_SDC_FILES) {
   source $file
 }
+# Setup from scan_en is timed only in the shift mode, at the shift period. Its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -75,7 +76,7 @@ puts "$prefix: $clock_buffers clock buffers for slew at TT"
 # clock and scan ports start or end no data path that sign-off times in mode func
 source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
 set trim_buffers [trim_clock clk {^(clk|ring_clk|scan_.*)$} $::env(ROUTE_ECO_TRIM_PERCENTILE) \
-  [expr {$::env(ROUTE_ECO_TRIM_DELAY_PS) * 1e-12}] $::env(ROUTE_ECO_TRIM_BUFFER) 4]
+  [expr {$::env(ROUTE_ECO_TRIM_WINDOW_PS) * 1e-12}] [expr {$::env(ROUTE_ECO_TRIM_DELAY_PS) * 1e-12}] $::env(ROUTE_ECO_TRIM_BUFFER) 4]
 puts "$prefix: $trim_buffers clock buffers for the port registers' skew at SS"
 report_state trim
 

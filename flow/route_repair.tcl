@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 foreach file $::env(FLOW_SDC_FILES) {
   source $file
 }
+# Setup from scan_en is timed only in the shift mode, at the shift period. Its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 

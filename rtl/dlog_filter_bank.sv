@@ -376,7 +376,7 @@ module dlog_filter_bank
   assign do_update = f2_valid && f2_update;
   assign do_sweep = f2_valid && !f2_update && !f2_drain;
   assign do_drain = f2_valid && f2_drain;
-  assign update_evict = (way_aged & ~way_hit) | ({WAYS{!hit}} & victim & way_valid);
+  assign update_evict = {WAYS{!hit}} & victim & way_valid;
   assign target_next = {WAYS{do_update}} & (way_hit | ({WAYS{!hit}} & victim));
   assign evict_next = ({WAYS{do_update}} & update_evict)
                     | ({WAYS{do_sweep}} & way_aged)

@@ -70,6 +70,11 @@ load_ff = 4.0
 figure = "bench_records_per_kcycle"
 min = 2000
 
+# two records a cycle with groups with gaps, from the gap_groups run with the timing registers at their reset values
+[[goal]]
+figure = "bench_gap_records_per_kcycle"
+min = 2000
+
 # outline fixed at RTL freeze: die 225.18 x 150.12 um, 52% utilization of the L
 [[goal]]
 figure = "die_area_um2"
