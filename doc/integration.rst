@@ -41,7 +41,9 @@ Clocks and resets
 
 ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, and the two are
 asynchronous. ``ring_clk`` must run whenever the core is to leave reset,
-because the core waits for a configuration copy that the ring side sends.
+because the core waits for a configuration copy that the ring side sends. At
+other times it may stop. The core goes on logging and handing off, and
+register access and counter copies resume when it runs again.
 
 Both resets are active low and can be applied alone. Each must stay low for
 at least two rising edges of its own clock. Each is released through a
@@ -84,8 +86,8 @@ registers survive the core reset. Software then does the following.
 A ring reset alone returns all configuration registers to their reset values,
 while the core keeps logging with its last committed copy. Software then
 writes every configuration register it relies on again and writes
-``CFG_COMMIT``, and the core takes the whole new set at one edge once
-``CFG_COMMIT`` reads 0. A new consumer pointer is written to ``RING_CONS`` as
+``CFG_COMMIT``. Once ``CFG_COMMIT`` reads 0 the core has taken the whole new
+set at one edge. A new consumer pointer is written to ``RING_CONS`` as
 usual and takes effect on its own.
 
 A hand-off follows the four-phase sequence of the interface specification

@@ -212,8 +212,9 @@ Write-record ports
 
 A record is accepted at a rising edge of ``clk`` at which ``wr_*_valid`` and
 ``wr_*_ready`` are both high. Ready does not depend on valid, and the block
-places no rule on how long valid is held. Ready is low while any of the
-following holds:
+places no rule on how long valid is held. A source may also change the record
+or withdraw it before it is accepted. The block takes the record present at
+the accepting edge. Ready is low while any of the following holds:
 
 * The core reset is asserted.
 * A core reset has ended, but the filter banks are still being initialized or
@@ -275,8 +276,9 @@ is full completes in this way: the marker's line waits for room, the host
 consumes the lines that ``CNT_LINES`` shows and writes ``RING_CONS``, the
 marker's line is accepted, and ``hoff_ack`` rises with ``hoff_prod_ptr``.
 Host software must not wait for ``hoff_ack`` before it consumes, and must not
-write ``RING_CONS`` between a core reset and the end of the configuration copy
-that follows it, since ``c0`` is then not known.
+write ``RING_CONS`` from the release of ``rst_n`` until ``CFG_COMMIT`` reads 0
+after it, since ``c0`` is then not known. Registers written while ``rst_n`` is
+low, ``RING_CONS`` included, go to the core with that copy.
 
 Hand-off
 ========
@@ -291,10 +293,11 @@ no drain runs, both banks are initialized and the configuration copy after
 a core reset has landed. While a request waits for that copy the write-record
 ports stay closed, so no record is accepted between the copy and the drain's
 start. Every record accepted up to and including that edge
-is logged in lines accepted up to and including the marker's line. After the
-marker's line is accepted, ``hoff_prod_ptr`` takes the producer pointer and
-``hoff_ack`` rises at the same edge. ``hoff_prod_ptr`` then equals the marker's
-base and keeps its value until the next hand-off (0 after a core reset).
+is logged in lines accepted up to and including the marker's line. At the
+third rising edge after the edge that accepts the marker's line,
+``hoff_prod_ptr`` takes the producer pointer and ``hoff_ack`` rises.
+``hoff_prod_ptr`` then equals the marker's base and keeps its value until the
+next hand-off (0 after a core reset).
 ``hoff_ack`` falls at the first edge at which ``hoff_req`` is sampled low, and
 the write-record ports may accept again from the next cycle.
 
@@ -409,8 +412,9 @@ Registers
      - RW
      - 0
      - A write of any value commits the configuration. [0] reads 1 from that
-       write until the core has taken the commit, and during the full copy
-       after a core reset
+       write, and during the full copy after a core reset, until at most 4
+       ``ring_clk`` cycles after the core has taken the commit. A read of 0
+       shows that the commit has landed
    * - 0x40
      - ``CNT_COH_RECORDS``
      - RO
@@ -451,7 +455,8 @@ Registers
      - ``CNT_FULL_CYCLES``
      - RO
      - 0
-     - cycles in which a line waited on a full host ring
+     - ``clk`` cycles in which a completed line that is not yet offered on
+       the log channel finds no room in the host ring
 
 The configuration registers (0x10 to 0x27) live in the ring domain and reset
 with ``ring_rst_n``. The core works from its own copy, which changes only as
@@ -464,15 +469,20 @@ last, makes the staging copy the working one at one edge. A write to
 ``RING_CONS`` is sent on its own and takes effect when it lands. Each register
 takes at most 8 ``ring_clk`` cycles, so a commit lands within 184 ``ring_clk``
 cycles of its write when nothing else waits, and a full copy of the 24 words
-after a core reset within 200. A register written while a commit is in flight
-may or may not go with it, and a second commit sends it.
+after a core reset within 200. Both bounds hold when neither ``RING_CONS`` nor
+``CFG_COMMIT`` is written meanwhile. A ``RING_CONS`` write adds at most 8
+cycles and a ``CFG_COMMIT`` write at most 184, and other writes add nothing.
+A register written while a commit is in flight may or may not go with it, and
+a second commit sends it.
 
 The counters are 32 bits, wrap, and count in the core, where ``rst_n`` clears
 them. The ring side keeps a shadow of each, which ``ring_rst_n`` clears, and
 a read returns the shadow. The core copies one counter at a time in turn, so a
 shadow equals its counter within 100 ``ring_clk`` cycles after the counter's
-last change. Counter copies run only once the configuration copy after a core
-reset has landed.
+last change. While the counter changes, a read returns a value that the
+counter held at most 100 ``ring_clk`` cycles earlier. After a ring reset a
+shadow reads 0 until its first copy, within 100 ``ring_clk`` cycles. Counter
+copies run only once the configuration copy after a core reset has landed.
 
 What the log must hold
 ======================
@@ -521,8 +531,8 @@ release adds one edge.
      - third rising ``ring_clk`` edge after release
    * - first transfer
      - ``wr_*_ready`` rises once both banks are initialized (128 cycles) and
-       the full configuration copy has landed (24 words, at most 200
-       ``ring_clk`` cycles once the ring is out of reset). ``hoff_req`` is
+       the full configuration copy has landed (24 words, within the bound
+       given under Registers once the ring is out of reset). ``hoff_req`` is
        acted on from then too
      - the frame sampled at the third rising ``ring_clk`` edge after release
        is the first one taken. Frames offered earlier are lost
@@ -567,8 +577,10 @@ Outcomes where requests meet
      - The records named before the marker are those given under Hand-off.
        Records offered while the drain runs wait at the port.
    * - ``hoff_req`` dropped before ``hoff_ack`` rises
-     - The drain runs to the end and publishes as usual. ``hoff_ack`` is high
-       for one cycle.
+     - The drain runs to the end and publishes as usual. If the request stays
+       low, ``hoff_ack`` is high for one cycle. A request raised again before
+       that drain ends is answered by it. ``hoff_ack`` then rises once and
+       falls at the first edge at which ``hoff_req`` is sampled low.
    * - drain with ``log_ready`` low or the ring full
      - The drain waits. ``hoff_ack`` rises only after the marker's line has
        been accepted.

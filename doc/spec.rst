@@ -395,8 +395,8 @@ loaded producer pointer.
 #. The pending range is closed.
 #. The ring writer appends a marker, pads the rest of the line and sends it.
    The drain waits until that line is accepted on the log channel.
-#. ``hoff_prod_ptr`` takes the producer pointer and ``hoff_ack`` rises at the
-   same edge.
+#. ``hoff_prod_ptr`` takes the producer pointer and ``hoff_ack`` rises, both
+   at the edge given in the interface specification (Hand-off).
 #. When ``hoff_req`` is sampled low, ``hoff_ack`` falls and the ports' stop is
    released at the same edge, so they accept again from the next cycle.
 
@@ -404,7 +404,7 @@ Each wait looks at its condition from the second cycle in its step on, so that
 a status flag that a unit registers one cycle late cannot end a wait early.
 The sequence does not look at ``hoff_req`` again before step 9, so a request
 that is dropped early still runs to the end, and ``hoff_ack`` is then high for
-one cycle.
+one cycle if the request stays low.
 
 Resets
 ======
