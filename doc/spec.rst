@@ -578,12 +578,23 @@ run test=workload measured 2,000 over the window from 2,779 ns to 22,779 ns
 (commit a909823).
 
 Groups with gaps are measured by the run ``+test=gap_groups``, which prints
-``FIGURE gap_records_per_kcycle N``. Each stream stays on its own bank. In
-phase A, pages 0, 2, 4 and 6 of 512 new groups a bank fill the filter with
-four-run bitmaps, and in phase B every record opens a new group, so each
-record evicts a group with gaps. The figure is taken over the phase B windows,
-and the run fails below 1,900. On commit a909823 it measured 2,000, against
-500 with the one-run-a-cycle run builder that came before the group record.
+``FIGURE gap_records_per_kcycle N``. The run keeps ``COAL_TICK``, ``EPOCH``
+and ``RUN_IDLE`` at their reset values, tracks all pages with one window and
+offers a record on each port in every cycle, each stream on its own bank. A
+round has two phases. In phase A, pages 0, 2, 4 and 6 of 512 new groups a
+bank fill the filter with four-run bitmaps in 2,048 cycles. In phase B every
+record opens a new group for 512 cycles, so each record evicts a group with
+gaps. A round of 2,560 cycles against epochs of 1,024 cycles places an epoch
+boundary inside one of any two consecutive phase B windows, whatever the
+epoch's phase, and many phase A ways then turn aged while full-rate traffic
+holds the sweep off. The run has six rounds and fails when no group leaves
+the filter by aging in a round after the first. The figure is taken over the
+512 cycles of each phase B, counted from the first phase B record of the
+coherent port, and the run fails below 2,000. With the RTL of commit c41c901
+it measured 2,000, with 1,024 records in every window. Before that commit an
+update also evicted the other aged ways of its set, and the same run gave
+1,854, with 916, 833 and 877 records in the windows that hold an epoch
+boundary.
 
 Without reuse every stage behind the coalescer carries one group a bank a
 cycle. Each coalescer half looks up one event a cycle, each filter bank issues

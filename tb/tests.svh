@@ -1568,66 +1568,179 @@
   endtask
 
   // +test=gap_groups
-  // an epoch of 1,024 cycles with an age limit of 7 ages nothing in this test, and a pause of more than an epoch
-  // after the coalescer has aged out makes every group of one phase older than those of the next, so that a
-  // new group evicts the oldest way of its set and not one written in the same phase
+  // Rounds of 2,560 cycles against epochs of 1,024 put an epoch boundary inside one of any two consecutive
+  // phase B windows, whatever the epoch's phase, so that many phase A ways turn aged at once while full-rate
+  // traffic holds the sweep off.
   localparam int GAP_GROUPS = 512;
-  localparam int GAP_PAUSE = 1324;
-  localparam int GAP_WARMUP = 64;
-  localparam int GAP_REPEATS = 3;
+  localparam int GAP_ROUNDS = 6;
+  localparam int GAP_WINDOW = 512;
+  localparam int GAP_ROUND_RECORDS = 4 * GAP_GROUPS + GAP_GROUPS;
+
+  // groups of each stream in order, with the index of their first record
+  logic [36:0] gap_group [2][$];
+  int gap_first_record [2][$];
+  int gap_accepted_groups [2];
+  int gap_set_accepted [2][128];
+  int gap_set_left [2][128];
+  bit gap_left [logic [36:0]];
+  int gap_aged_left [GAP_ROUNDS];
+  longint gap_window_records [GAP_ROUNDS];
+  bit gap_monitor_done;
+
+  function automatic void gap_push(int stream, logic [11:0] domain, logic [36:0] group, int page, int records);
+    gap_group[stream].push_back(group);
+    gap_first_record[stream].push_back(stream_queue[stream].size());
+    for (int i = 0; i < records; i++)
+      stream_queue[stream].push_back(line_write(domain, group, page + 2 * i, random_below(64)));
+  endfunction
+
+  // A group that leaves the filter before four newer groups of its set have even been accepted cannot have
+  // been a victim, so it left because it had aged.
+  function automatic void gap_group_left(logic [36:0] group, int round);
+    logic [7:0] hash;
+    int bank;
+    int set;
+
+    if (gap_left.exists(group))
+      return;
+    gap_left[group] = 1'b1;
+    hash = group_hash(group);
+    bank = int'(hash[0]);
+    set = int'(hash[7:1]);
+    gap_set_left[bank][set]++;
+    if (gap_set_left[bank][set] > gap_set_accepted[bank][set] - 4)
+      gap_aged_left[round]++;
+  endfunction
+
+  // sampled at the falling edge, after the scoreboard has taken the rising edge
+  task automatic gap_monitor();
+    logic [63:0] record;
+    logic [7:0] hash;
+    logic [39:0] page;
+    longint total;
+    longint previous_total;
+    longint window_base;
+    longint window_end;
+    int round;
+    int round_start;
+
+    round = 0;
+    window_end = -1;
+    previous_total = 0;
+    while (!gap_monitor_done) begin
+      @(negedge clk);
+      total = records_accepted[0] + records_accepted[1];
+
+      // groups accepted
+      for (int stream = 0; stream < 2; stream++) begin
+        while (gap_accepted_groups[stream] < gap_group[stream].size() &&
+               gap_first_record[stream][gap_accepted_groups[stream]] < records_accepted[stream]) begin
+          hash = group_hash(gap_group[stream][gap_accepted_groups[stream]]);
+          gap_set_accepted[stream][hash[7:1]]++;
+          gap_accepted_groups[stream]++;
+        end
+      end
+
+      // groups named in the log, up to the end of the last window
+      while (round < GAP_ROUNDS && captured.size() > 0) begin
+        record = captured.pop_front();
+        if (record[63:62] == 2'b11) begin
+          gap_group_left(record[39:3], round);
+        end else begin
+          for (int i = 0; i <= int'(record[49:40]); i++) begin
+            page = record[39:0] + 40'(i);
+            gap_group_left(page[39:3], round);
+          end
+        end
+      end
+
+      // phase B windows, from the first phase B record of the coherent port
+      round_start = round * GAP_ROUND_RECORDS;
+      if (round < GAP_ROUNDS && window_end < 0 && records_accepted[0] > round_start + 4 * GAP_GROUPS) begin
+        window_base = previous_total;
+        window_end = cycle + GAP_WINDOW - 1;
+      end
+      if (window_end >= 0 && cycle == window_end) begin
+        gap_window_records[round] = total - window_base;
+        window_end = -1;
+        round++;
+      end
+      previous_total = total;
+    end
+  endtask
 
   task automatic test_gap_groups();
+    logic [36:0] group [2];
     longint counted_records;
-    longint counted_cycles;
     longint figure;
 
     default_config();
-    config_coal_tick = 16'd64;
-    config_epoch_log2 = 5'd10;
-    config_age_limit = 3'd7;
+    for (int i = 0; i < 4; i++)
+      config_win_enable[i] = 1'b0;
+    config_win_enable[0] = 1'b1;
+    config_win_base[0] = '0;
+    config_win_limit[0] = '1;
     bring_up();
     log_mode = LOG_ALWAYS;
-    fresh_group[0] = 37'h0_0002_0000;
-    fresh_group[1] = 37'h0_0002_0000;
-    counted_records = 0;
-    counted_cycles = 0;
 
-    for (int repeat_index = 0; repeat_index < GAP_REPEATS; repeat_index++) begin
-      // pages 0, 2, 4 and 6 of each new group, so that every way of every set holds four runs
-      for (int i = 0; i < GAP_GROUPS; i++) begin
-        for (int stream = 0; stream < 2; stream++) begin
-          fresh_group[stream] = next_group_in_bank(fresh_group[stream], 1'(stream));
-          for (int page = 0; page < 8; page += 2)
-            stream_queue[stream].push_back(line_write(12'd7, fresh_group[stream], page, random_below(64)));
+    // every round: pages 0, 2, 4 and 6 of new groups, then one page of a new group on every record
+    group[0] = 37'h0_0002_0000;
+    group[1] = 37'h0_0002_0000;
+    for (int stream = 0; stream < 2; stream++) begin
+      gap_group[stream].delete();
+      gap_first_record[stream].delete();
+      gap_accepted_groups[stream] = 0;
+      for (int set = 0; set < 128; set++) begin
+        gap_set_accepted[stream][set] = 0;
+        gap_set_left[stream][set] = 0;
+      end
+    end
+    gap_left.delete();
+    for (int round = 0; round < GAP_ROUNDS; round++) begin
+      gap_aged_left[round] = 0;
+      gap_window_records[round] = 0;
+      for (int stream = 0; stream < 2; stream++) begin
+        for (int i = 0; i < GAP_GROUPS; i++) begin
+          group[stream] = next_group_in_bank(group[stream], 1'(stream));
+          gap_push(stream, 12'd7, group[stream], 0, 4);
+        end
+        for (int i = 0; i < GAP_GROUPS; i++) begin
+          group[stream] = next_group_in_bank(group[stream], 1'(stream));
+          gap_push(stream, 12'd1, group[stream], random_below(8), 1);
         end
       end
-      wait_streams_empty(20000);
-      repeat (GAP_PAUSE) @(posedge clk);
-
-      // one page of a new group on every record, each evicting a group with gaps
-      push_new_groups(GAP_GROUPS, 1);
-      window_records = 0;
-      window_start = cycle + GAP_WARMUP;
-      window_end = cycle + 1000000;
-      wait_streams_empty(20000);
-      window_end = cycle;
-      $display("gap phase %0d: %0d records in %0d cycles after warm-up", repeat_index, window_records,
-               last_accept - window_start);
-      counted_records += window_records;
-      counted_cycles += last_accept - window_start;
-      repeat (GAP_PAUSE) @(posedge clk);
     end
 
-    figure = counted_records * 1000 / counted_cycles;
+    captured.delete();
+    capture_records = 1'b1;
+    gap_monitor_done = 1'b0;
+    fork
+      gap_monitor();
+    join_none
+    wait_streams_empty(4 * GAP_ROUNDS * GAP_ROUND_RECORDS);
+    repeat (GAP_WINDOW) @(posedge clk);
+
+    counted_records = 0;
+    for (int round = 0; round < GAP_ROUNDS; round++) begin
+      $display("gap round %0d: %0d records in the %0d cycles of phase B, %0d groups left the filter aged", round,
+               gap_window_records[round], GAP_WINDOW, gap_aged_left[round]);
+      counted_records += gap_window_records[round];
+      if (round > 0 && gap_aged_left[round] == 0)
+        fail($sformatf("no group left the filter by aging in round %0d", round));
+    end
+    figure = counted_records * 1000 / (GAP_ROUNDS * GAP_WINDOW);
     $display("FIGURE gap_records_per_kcycle %0d", figure);
-    if (figure < 1900)
-      fail($sformatf("%0d records accepted in %0d cycles of groups with gaps, below 1,900 per 1,000 cycles",
-                     counted_records, counted_cycles));
+    if (figure < 2000)
+      fail($sformatf("%0d records accepted in %0d cycles of groups with gaps, below 2,000 per 1,000 cycles",
+                     counted_records, GAP_ROUNDS * GAP_WINDOW));
+
+    gap_monitor_done = 1'b1;
+    capture_records = 1'b0;
+    captured.delete();
     drain();
     $display("%0d group records among %0d records", group_records, records_logged);
-    if (group_records < longint'(GAP_GROUPS * GAP_REPEATS))
-      fail($sformatf("%0d group records for %0d groups with gaps evicted", group_records,
-                     2 * GAP_GROUPS * GAP_REPEATS));
+    if (group_records != longint'(2 * GAP_GROUPS * GAP_ROUNDS))
+      fail($sformatf("%0d group records for %0d groups with gaps", group_records, 2 * GAP_GROUPS * GAP_ROUNDS));
     check_counters(1'b0);
   endtask
 
