@@ -2200,6 +2200,11 @@
   // +test=bank_stall
   // staging fills with log_ready low while only bank 0 has evictions, so the run builder holds bank 0's run
   // with nothing from bank 1. Bank 1's first evictions then arrive during the stall
+  // An update evicts only its victim and full-rate traffic keeps the sweep away, so bank 0 keeps 512 groups in
+  // its ways and 12 in its coalescer half before the first one leaves. Staging and the output line take about
+  // 1,050 records after that, and the remaining groups keep the port busy while it stalls.
+  localparam int BANK_STALL_GROUPS = 2400;
+
   task automatic test_bank_stall();
     longint accepted;
     int run;
@@ -2213,7 +2218,7 @@
     log_mode = LOG_LOW;
 
     fresh_group[0] = 37'h0_0002_0000;
-    for (int i = 0; i < 1600; i++) begin
+    for (int i = 0; i < BANK_STALL_GROUPS; i++) begin
       fresh_group[0] = next_group_in_bank(fresh_group[0], 1'b0);
       stream_queue[0].push_back(line_write(12'(1 + i % 3), fresh_group[0], random_below(8), random_below(64)));
     end
