@@ -909,18 +909,21 @@ A unit that receives a message its state does not expect is an error.
      - one bank cycle by cycle: F0 to F3, forwarding from the three
        operations ahead, sweep in idle slots, drain sweep, credits; two sets,
        two keys a set, input FIFO 2, eviction FIFO 8 with 2 reserved an
-       operation, aged ways chosen freely at F2
+       operation, the sweep's aged ways and an update's victim chosen freely
+       at F2
      - one way a key and set, no page lost or invented, credits, deadlock
-     - no error, 3,848,102 states, about 80 s
+     - no error, 3,322,532 states, about 57 s
 
 The messages model leaves out LRU and victim choice (one group a bank), cycle
 timing, resets and the register ring. The pipeline model follows one page a
-key, since the pipeline never branches on bitmap contents; it never evicts a
-fresh way for capacity (three keys a set took 9.9 million states and 230 s),
-and has at most two coalescer evictions in flight. Capacity eviction is left to
-the bench's ``set_pressure`` case and ``collide`` run. A read at the edge of a
-write to the same set gives undefined data in the model, so any use of it
-without forwarding is an error.
+key, since the pipeline never branches on bitmap contents, and has at most two
+coalescer evictions in flight. Its sets never need a victim, and an update
+evicts nothing else, so the evictions that it checks are those of the sweep
+and the drain sweep. Capacity eviction is left to the bench's ``set_pressure``
+case and ``collide`` run. With three keys in one set, which makes updates
+evict their victims, the model took 8,550,821 states and 168 s. A read at the
+edge of a write to the same set gives undefined data in the model, so any use
+of it without forwarding is an error.
 
 Writing the models fixed these rules, which the RTL follows:
 

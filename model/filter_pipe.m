@@ -191,7 +191,7 @@ begin
   return false;
 end;
 
--- F2: forward, compare, merge, pick victim and aged ways
+-- F2: forward, compare, merge, pick the victim or the aged ways of a sweep
 procedure resolve(var result: result_t; old: way_mask_t; oldest: way_t);
 var
   view: ways_t;
@@ -228,7 +228,7 @@ begin
       if view[way].valid then
         result.evict[way] := true;
       end;
-    elsif view[way].valid & old / (1 << way) % 2 = 1 then
+    elsif stage2.kind = SWEEP & view[way].valid & old / (1 << way) % 2 = 1 then
       result.evict[way] := true;
     end;
   end;
@@ -243,20 +243,13 @@ begin
       end;
     end;
 
+    -- an update evicts no way but its victim
     if hit then
-      result.evict[hit_way] := false;
       target := hit_way;
     else
-      -- victim: invalid, else aged, else the oldest
       found := false;
       for way: way_t do
         if !found & !view[way].valid then
-          found := true;
-          target := way;
-        end;
-      end;
-      for way: way_t do
-        if !found & result.evict[way] then
           found := true;
           target := way;
         end;
@@ -336,14 +329,15 @@ begin
   end;
 end;
 
--- Ages are not kept: old picks the aged ways at F2, which covers every
--- epoch period and age limit. Arrival 0 is none, the others are listed in
--- event_key and event_page.
+-- Ages are not kept: old picks the aged ways that a sweep evicts at F2, and
+-- oldest the victim of an update that misses in a full set, which covers
+-- every epoch period and age limit. Arrival 0 is none, the others are listed
+-- in event_of.
 ruleset arrival: event_index_t; old: way_mask_t; oldest: way_t; pop: boolean do
 rule "cycle"
   (arrival = 0 | (fifo_count < IN_DEPTH & drain = DRAIN_IDLE & burst < BURST))
   & (!pop | evict_count > 0)
-  & (old = 0 | stage2.valid)
+  & (old = 0 | (stage2.valid & stage2.kind = SWEEP))
   & (oldest = 0 | (stage2.valid & stage2.kind = UPDATE))
 ==>
 var
