@@ -81,9 +81,10 @@ a result is given only where that run has been made.
      - Every record is a new group and each stream has its own bank, so each
        filter bank needs one operation a cycle. A sweep slot forced every 64
        cycles gives 1,969 records per 1,000 cycles.
-     - The sweep takes idle slots only. Ages are epochs, and every operation
-       evicts the aged ways of its set. The workload includes traffic with no
-       reuse.
+     - The sweep takes idle slots only. Ages are epochs. An update evicts
+       only its victim, which is an aged way whenever the set holds one, and
+       the sweep takes the other aged ways. The workload includes traffic with
+       no reuse.
      - bench run test=workload
      - pass, 2,000 records per 1,000 cycles
    * - R8

@@ -591,10 +591,7 @@ holds the sweep off. The run has six rounds and fails when no group leaves
 the filter by aging in a round after the first. The figure is taken over the
 512 cycles of each phase B, counted from the first phase B record of the
 coherent port, and the run fails below 2,000. With the RTL of commit c41c901
-it measured 2,000, with 1,024 records in every window. Before that commit an
-update also evicted the other aged ways of its set, and the same run gave
-1,854, with 916, 833 and 877 records in the windows that hold an epoch
-boundary.
+it measured 2,000, with 1,024 records in every window.
 
 Without reuse every stage behind the coalescer carries one group a bank a
 cycle. Each coalescer half looks up one event a cycle, each filter bank issues
@@ -1002,8 +999,9 @@ typical view are estimates.
      - 1 cycle
      - 1 cycle
      - make probes
-   * - throughput (``bench_records_per_kcycle``)
-     - at least 2,000
+   * - throughput (``bench_records_per_kcycle``, and
+       ``bench_gap_records_per_kcycle`` with groups with gaps)
+     - at least 2,000 each
      - 2,000, and 2,000 with groups with gaps
      - bench runs test=workload and test=gap_groups
    * - utilization at the floorplan stage
