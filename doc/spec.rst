@@ -904,23 +904,24 @@ A unit that receives a message its state does not expect is an error.
      - no error, 9,103,952 states, about 135 s
    * - filter pipeline
      - one bank cycle by cycle: F0 to F3, forwarding from the three
-       operations ahead, sweep in idle slots, drain sweep, credits; two sets,
-       two keys a set, input FIFO 2, eviction FIFO 8 with 2 reserved an
-       operation, the sweep's aged ways and an update's victim chosen freely
-       at F2
+       operations ahead, sweep in idle slots, drain sweep, credits; two sets
+       of two ways, three keys in set 0 and one in set 1, input FIFO 2,
+       eviction FIFO 8 with 2 reserved an operation, the sweep's aged ways and
+       an update's victim chosen freely at F2
      - one way a key and set, no page lost or invented, credits, deadlock
-     - no error, 3,322,532 states, about 57 s
+     - no error, 8,550,821 states, about 160 s
 
 The messages model leaves out LRU and victim choice (one group a bank), cycle
 timing, resets and the register ring. The pipeline model follows one page a
 key, since the pipeline never branches on bitmap contents, and has at most two
-coalescer evictions in flight. Its sets never need a victim, and an update
-evicts nothing else, so the evictions that it checks are those of the sweep
-and the drain sweep. Capacity eviction is left to the bench's ``set_pressure``
-case and ``collide`` run. With three keys in one set, which makes updates
-evict their victims, the model took 8,550,821 states and 168 s. A read at the
-edge of a write to the same set gives undefined data in the model, so any use
-of it without forwarding is an error.
+coalescer evictions in flight. Only set 0 can fill. An update that misses
+there when it is full evicts its victim, also when an operation ahead has just
+written that way and forwards it. The model checks that the victim's page
+reaches the eviction FIFO whichever way is picked, but not that the way with
+the greatest age is picked. Capacity eviction with four ways is left to the
+bench's ``set_pressure`` case. A read at the edge of a write to the same set
+gives undefined data in the model, so any use of it without forwarding is an
+error.
 
 Writing the models fixed these rules, which the RTL follows:
 

@@ -1,15 +1,16 @@
--- The last key has set 1 and the others share set 0. One page is followed
--- for key 0 and the last key, and the other keys carry only pages that are
--- not followed. The pipeline never decides on bitmap contents, so a page
--- that can be lost or invented anywhere can be lost or invented on a
--- followed page. Coalescer evictions come in bursts of at most BURST, and a
--- burst ends when the bank is idle.
+-- The last key has set 1 and the others share set 0. Set 0 has one key more
+-- than it has ways, so an update that misses there can find the set full and
+-- evict its victim. One page is followed for key 0 and the last key, and the
+-- other keys carry only pages that are not followed. The pipeline never
+-- decides on bitmap contents, so a page that can be lost or invented anywhere
+-- can be lost or invented on a followed page. Coalescer evictions come in
+-- bursts of at most BURST, and a burst ends when the bank is idle.
 
 const
   SETS: 2;
   WAYS: 2;
-  KEYS: 3;
-  EVENTS: 5;
+  KEYS: 4;
+  EVENTS: 6;
   IN_DEPTH: 2;
   EVICT_DEPTH: 8;
   BURST: 2;
