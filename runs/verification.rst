@@ -93,6 +93,10 @@ Model checking
 ``make model`` (outside CI) runs both Murphi models with rumur: ``messages``
 (9,103,952 states, about 135 s) and ``filter_pipe`` (3,848,102 states, about
 80 s), no error in either. Neither found a counterexample in its final form.
+Since commit e715fec, which follows the filter's eviction rule of commit
+c41c901, ``filter_pipe`` holds three keys in set 0 so that updates evict
+victims, and ``make model`` at 4 threads gave no error in 8,550,821 states
+(158 s), with ``messages`` unchanged.
 The cases that broken copies of the models produced are directed steps of the
 bench run ``test=cases``. What each model leaves out is stated in the
 specification (Protocol models).
