@@ -74,3 +74,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# scan_en also reaches the scan flops and clock gates of ring_clk. Its 400 ps budget counts from
+# clk, and at those registers it must settle within ring_clk's period of 10 ns, which it has in
+# both modes, in place of the handshake's one core period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

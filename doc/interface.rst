@@ -206,6 +206,8 @@ Ports
 
 ``scan_en`` and ``scan_mode`` are held at 0 in functional mode. Their budgets
 and the scan chains' apply in shift mode, in which both clocks run at 10 ns.
+``scan_en`` also reaches the scan flops and clock gates of ``ring_clk``, where
+it must settle within 10 ns of the ``clk`` edge from which its budget counts.
 
 Write-record ports
 ==================
