@@ -121,16 +121,58 @@ foreach file $::env(FLOW_SDC_FILES) {
 # off in the shift mode, at the shift period, so it is not repaired against the functional clock.
 set_false_path -setup -from [get_ports scan_en]
 
+# A buffer is placed at (x, y) on the row there, stepped east past fixed cells, and held FIRM while
+# the legalizer makes room. Returns 0 where the row has no room.
+proc place_fixed {buffer x y} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x + [[$buffer getMaster] getWidth] > [$box xMax]} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set site [[$row getSite] getWidth]
+    set row_x [lindex [$row getOrigin] 0]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation [expr {$row_x + ($x - $row_x) / $site * $site}] [$box yMin]
+
+    # step east past taps, other fixed cells and buffers already moved
+    set clear 0
+    while {!$clear} {
+      set clear 1
+      set here [$buffer getBBox]
+      foreach fixed $::fixed_cells {
+        set fixed_box [$fixed getBBox]
+        if {[$fixed_box yMin] < [$here yMax] && [$fixed_box yMax] > [$here yMin]
+            && [$fixed_box xMin] < [$here xMax] && [$fixed_box xMax] > [$here xMin]} {
+          $buffer setLocation [expr {$row_x + ([$fixed_box xMax] - $row_x + $site - 1) / $site * $site}] [$box yMin]
+          set clear 0
+          break
+        }
+      }
+    }
+    if {[[$buffer getBBox] xMax] > [$box xMax]} {
+      $buffer setLocation $buffer_x $buffer_y
+      return 0
+    }
+    $buffer setPlacementStatus FIRM
+    lappend ::moved $buffer
+    lappend ::fixed_cells $buffer
+    return 1
+  }
+  return 0
+}
+
 # leaf buffers far from their registers
 # Legalization pushed some leaf buffers out of the crowded bank 1 channel, up to 40 um from their
 # registers, and those leaves missed the clock slew limit at sign-off (198 ps at TT against 60 ps).
 # Such a buffer goes back to the middle of its registers, fixed there while the legalizer makes
 # room, so the tree keeps its levels and its balance.
-set moved {}
-set fixed_cells {}
+set ::moved {}
+set ::fixed_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
-    lappend fixed_cells $inst
+    lappend ::fixed_cells $inst
   }
 }
 foreach net [$block getNets] {
@@ -162,52 +204,53 @@ foreach net [$block getNets] {
     continue
   }
 
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x + [[$buffer getMaster] getWidth] > [$box xMax]} {
-      continue
-    }
-    set site [[$row getSite] getWidth]
-    set row_x [lindex [$row getOrigin] 0]
-    $buffer setOrient [$row getOrient]
-    $buffer setLocation [expr {$row_x + ($x - $row_x) / $site * $site}] [$box yMin]
-
-    # step east past taps, other fixed cells and buffers already moved
-    set clear 0
-    while {!$clear} {
-      set clear 1
-      set here [$buffer getBBox]
-      foreach fixed $fixed_cells {
-        set fixed_box [$fixed getBBox]
-        if {[$fixed_box yMin] < [$here yMax] && [$fixed_box yMax] > [$here yMin]
-            && [$fixed_box xMin] < [$here xMax] && [$fixed_box xMax] > [$here xMin]} {
-          $buffer setLocation [expr {$row_x + ([$fixed_box xMax] - $row_x + $site - 1) / $site * $site}] [$box yMin]
-          set clear 0
-          break
-        }
-      }
-    }
-    if {[[$buffer getBBox] xMax] > [$box xMax]} {
-      $buffer setLocation $buffer_x $buffer_y
-      break
-    }
-    $buffer setPlacementStatus FIRM
-    lappend moved $buffer
-    lappend fixed_cells $buffer
+  if {[place_fixed $buffer $x $y]} {
     puts "cts repair: [$buffer getName] moved [format %.1f [ord::dbu_to_microns $distance]] um to the middle of its $sinks registers"
-    break
+  }
+}
+
+# gate drivers far from their gates
+# A gate and its driver are placed at one point, and in a crowded row legalization can part them:
+# a driver left 11.6 um from its gate loaded the gate's ICGx1 with 17 fF, 151 ps at SS, and made
+# its registers the latest of clk by 130 ps. Such a driver goes back beside its gate.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach pin [$output getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads [$pin getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match gatedriver_* [[lindex $loads 0] getName]]} {
+    continue
+  }
+  set buffer [lindex $loads 0]
+  set gate_box [$inst getBBox]
+  set buffer_box [$buffer getBBox]
+  set distance [expr {abs([$buffer_box xMin] - [$gate_box xMax]) + abs([$buffer_box yMin] - [$gate_box yMin])}]
+  if {$distance < [ord::microns_to_dbu 3.0]} {
+    continue
+  }
+  if {[place_fixed $buffer [$gate_box xMax] [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]]} {
+    puts "cts repair: [$buffer getName] moved [format %.1f [ord::dbu_to_microns $distance]] um to its gate [$inst getName]"
   }
 }
 
 # Where fixed buffers leave the legalizer no room, they are released and legalized like any cell.
 if {[catch {detailed_placement} message] || [catch {check_placement} message]} {
   puts "cts repair: legalization around the moved buffers failed ($message), buffers released"
-  foreach buffer $moved {
+  foreach buffer $::moved {
     $buffer setPlacementStatus PLACED
   }
   detailed_placement
 }
-foreach buffer $moved {
+foreach buffer $::moved {
   $buffer setPlacementStatus PLACED
 }
 check_placement -verbose

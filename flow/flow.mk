@@ -10,7 +10,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place check-floorplan check-constraints flow-ci cts global-route detailed-route route-repair route-eco route finish flow-report clock-report gate-paths place-picture route-picture flow-clean
+.PHONY: synth floorplan place check-floorplan check-constraints flow-ci cts global-route detailed-route route-repair route-eco route-final-swap route finish flow-report clock-report gate-paths place-picture route-picture flow-clean
 
 $(FLOW_WORK)/yawl_dlog.sdc: $(FLOW_CONSTRAINTS)
 	mkdir -p $(FLOW_WORK)
@@ -49,8 +49,10 @@ detailed-route:
 
 # repair on extracted wires after detailed routing, from the router's own database
 route-repair:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl RUN_LOG_NAME_STEM=5_2_route_swap
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
+	  ROUTE_REPAIR_STAGE=5_2_route_drt ROUTE_REPAIR_MARGIN_PS=0
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl RUN_LOG_NAME_STEM=5_2_route_swap \
+	  ROUTE_REPAIR_STAGE=5_2_route_drt ROUTE_SWAP_OUTPUT=5_2_route_swap
 	$(MAKE) route-eco
 
 # new and resized cells after detailed routing, with an incremental route of their nets
@@ -61,13 +63,25 @@ route-repair:
 # for the other corners and sign-off's own extraction.
 ROUTE_ECO_SETTINGS := ROUTE_ECO_CLOCK_SLEW_PS=60 ROUTE_ECO_CLOCK_SLEW_MARGIN_PS=10 \
   ROUTE_ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L ROUTE_ECO_SETUP_MARGIN=10 ROUTE_ECO_HOLD_MARGIN=5 ROUTE_ECO_ROUNDS=5 ROUTE_ECO_WIDEN=2 \
-  ROUTE_ECO_SCOPE=all ROUTE_ECO_END_ITER=0 \
+  ROUTE_ECO_SCOPE=all ROUTE_ECO_END_ITER=0 ROUTE_ECO_SLEW_MARGIN=10 \
   ROUTE_ECO_TRIM_PERCENTILE=75 ROUTE_ECO_TRIM_WINDOW_PS=40 ROUTE_ECO_TRIM_DELAY_PS=30 ROUTE_ECO_TRIM_BUFFER=BUFx2_ASAP7_75t_R
 
 route-eco:
 	$(ORFS) run NUM_CORES=4 CORNERS=typ RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_2_clock_slew $(ROUTE_ECO_SETTINGS)
 	$(ORFS) run CORNERS="slow typ fast" RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco $(ROUTE_ECO_SETTINGS)
+	$(MAKE) route-final-swap
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The post-route stage repairs on the router's extraction and then routes every wire again, which
+# moved log_ready's worst path from +31.3 to -12.9 ps at SS in run eighth-pass. The swaps of route
+# repair run once more on the extraction of the new wires, with 5 ps of margin for the 2 ps by
+# which sign-off read that path worse; they keep every outline and wire.
+route-final-swap:
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_final_repair \
+	  ROUTE_REPAIR_STAGE=5_2_route_eco ROUTE_REPAIR_MARGIN_PS=5
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl RUN_LOG_NAME_STEM=5_2_route_final_swap \
+	  ROUTE_REPAIR_STAGE=5_2_route_eco ROUTE_SWAP_OUTPUT=5_2_route
 
 route:
 	$(ORFS) do-route

@@ -80,6 +80,13 @@ set trim_buffers [trim_clock clk {^(clk|ring_clk|scan_.*)$} $::env(ROUTE_ECO_TRI
 puts "$prefix: $trim_buffers clock buffers for the port registers' skew at SS"
 report_state trim
 
+# data slew by size and buffers
+# Route repair swaps a driver over sign-off's 320 ps to SLVT only, which keeps its outline. In run
+# eighth-pass an INVxp67_SL on a 15 um wire kept 341 ps at SS, and only a larger cell mends that.
+repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)
+puts "$prefix: [sta::max_slew_violation_count] pins over the slew limit after repair"
+report_state slew
+
 # setup at SS by size and buffers, then hold at every corner without new setup misses
 repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

@@ -1,9 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design $::env(ROUTE_REPAIR_STAGE).odb 5_1_grt.sdc
 
 # extracted wires at both corners
 # The platform has one set of extraction rules, so the same SPEF serves the slow and the fast corner.
-set spef $::env(RESULTS_DIR)/5_2_route_drt.spef
+set spef $::env(RESULTS_DIR)/$::env(ROUTE_REPAIR_STAGE).spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -61,10 +61,11 @@ proc on_clock {inst} {
   return 0
 }
 
+# paths under the margin (ps), which covers the difference between the flow's timing and sign-off's
 proc path_cells {check corner} {
   set cells [dict create]
   foreach path_end [find_timing_paths -path_delay $check -corner $corner -group_path_count 500 \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max $::env(ROUTE_REPAIR_MARGIN_PS)] {
     foreach pin [[$path_end path] pins] {
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL"} {
@@ -177,7 +178,7 @@ report_slack after
 # The extraction reorders the routed wires of every net and drops the router's patches, so this
 # session's database is not written. The swaps are listed and applied to the router's own database
 # by flow/route_swap.tcl.
-set swaps [open $::env(RESULTS_DIR)/5_2_route_swaps.txt w]
+set swaps [open $::env(RESULTS_DIR)/$::env(ROUTE_REPAIR_STAGE)_swaps.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict get $masters [$inst getName]] ne $master} {

@@ -113,9 +113,34 @@ proc output_net {inst} {
   return $net
 }
 
+# Each chain starts at a buffer of its own at the scan input, as buffer_ports gives every other
+# input. The first stitch joined the port to its first flop directly, and hold repair added a cell
+# at most ports but not all: in run eighth-pass scan_in[14] still met a flop, and sign-off's
+# port_buffers check failed.
+proc chain_input {index} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_in\[$index\]]
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst getFirstOutput] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_$index\_buffer"]
+  set chain_net [odb::dbNet_create $block "scan_in_$index\_chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $chain_net
+}
+
 proc stitch {index clock chain} {
   set block [ord::get_db_block]
-  set previous [[$block findBTerm scan_in\[$index\]] getNet]
+  set previous [chain_input $index]
   foreach flop $chain {
     set pin [$flop findITerm SI]
     lappend ::loose [[$pin getNet] getName]
