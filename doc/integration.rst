@@ -112,8 +112,9 @@ leaves ``scan_in`` unused. A chip simulation on RTL sees no scan path, and
 chip scan tests need the netlist. In run trial-place each ``clk`` chain holds
 764 or 765 flops and the ``ring_clk`` chain 841. In run second-pass, the
 frozen design's layout, each ``clk`` chain holds 799 or 800 flops and the
-``ring_clk`` chain 842, and runs third-pass to fifth-pass have the same
-lengths. Each ``scan_out`` port is driven by a buffer of its own.
+``ring_clk`` chain 842, and runs third-pass to fifth-pass and eighth-pass
+have the same lengths. Each ``scan_out`` port is driven by a buffer of its
+own.
 
 Supply
 ======
@@ -136,7 +137,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views below from the final database into
-``build/handoff``. They were built for runs fifth-pass and sixth-pass, whose
+``build/handoff``. The views to integrate are release 1.0's, built at commit
+4cceb2d, because the layout of the current RTL is not signed off yet (see
+the README). They were built for runs fifth-pass and sixth-pass, whose
 frozen design is signed off (see the README). ``make eco-handoff`` builds the
 same views of the kit-update ECO into ``build/eco/handoff``, with the updated
 Liberty; they were built in run seventh-pass from the ECO's final database,

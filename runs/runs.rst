@@ -178,3 +178,13 @@ A dash means the run did not reach the stage that gives the figure.
      - router 0 markers
      - \-
      - clock-tree-trial.rst
+   * - eighth-pass
+     - c41c901, with commits up to 665defe pulled in
+     - whole sign-off on the GDS, ECO run again
+     - -14.8
+     - -14.8
+     - -0.2 at SS, +1.0 at FF
+     - 0
+     - none beyond a stock block's; router 0 markers
+     - 8,431
+     - eighth-pass.rst

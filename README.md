@@ -8,84 +8,103 @@ line, to a host ring. The block is one flat level, `yawl_dlog`, in ASAP7 at
 1.0 GHz, with ten SRAM macros and about 50,000 placed standard cells. The chip
 instantiates it twice.
 
-![routed ECO of run sixth-pass, units in colour](runs/sixth-pass-eco-route.png)
+![routed frozen design of run eighth-pass, units in colour](runs/eighth-pass-route.png)
 
 The RTL was frozen at commit 1a2ee57, with the outline of run second-pass: a die
 of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
-24,547 um2, at 51.96% utilization. One change followed, with a sign-off report
-as its reason, at commit 855dce0: `log_ready` and the record ports no longer
-reach a clock-gate enable (doc/spec.rst, RTL freeze). The outline did not change.
+24,547 um2, at 51.96% utilization. Two changes followed, each with a reason
+from sign-off or the bench, and the outline did not change:
+
+- commit 855dce0: `log_ready` and the record ports no longer reach a clock-gate
+  enable (doc/spec.rst, RTL freeze);
+- commit c41c901: a filter-bank update evicts only its victim, so that two
+  records a cycle hold once filter ways age (doc/spec.rst, Filter banks). The
+  same commit leaves `scan_en` free in the shift mode, so that sign-off times
+  its paths.
+
+## Status
+
+The current RTL and constraints are **not signed off**. Their first layout,
+run eighth-pass (`runs/eighth-pass.rst`), is `make signoff` from a clean
+checkout of commit c41c901 with the later commits up to 665defe pulled in
+before the steps that read them. It ended in `SIGNOFF FAIL yawl_dlog: 24
+passed; failed: slack, electrical; open: goals`:
+
+- setup -14.8 ps at SS in `func`, `log_ready` to `ring_writer.log_data[86]`;
+- hold -0.2 ps at SS, `scan_in[14]` to a scan flop, and `port_buffers` at the
+  same input;
+- slew 344.5 ps against 320 ps at one flop input;
+- setup in `shift` from `scan_en` to the registers of `ring_clk` (-397 ps at
+  SS), under the 1 ns bound of the clock crossings. Commit 86d306f gives those
+  paths a bound of `ring_clk`'s period, and sign-off's slack, sdc, constrained
+  and exceptions checks with it on the same database no longer show them;
+- power 120.65 mW against the goal of 118 mW (open, `signoff/pending`).
+
+The flow now mends the first three causes (commit cd25da9): a buffer at each
+scan input, a second threshold-voltage pass on the final wires, which gave
++5.0 ps setup and +6.0 ps hold at SS on the run's database, and slew repair by
+size in the post-route stage (not yet run). They take effect in the next
+layout run. Each miss stands in `signoff/pending` with its figure and cause.
+The kit-update ECO ran again on this database in the same run; its result is
+in the record.
+
+Release 1.0 (below) stays the signed-off layout for chip integration until a
+new layout passes.
 
 ## Release 1.1, in progress
 
-Release 1.1 rebuilds the clock tree of `clk` and runs the kit-update ECO again
-on the new final database. It is not built yet: the frozen design and the ECO
-are signed off only as release 1.0 (below). The new tree was judged on trial
-runs of the tree and global-route stages from one placed database
-(`runs/clock-tree-trial.rst`):
+Release 1.1 rebuilds the clock tree of `clk`, takes in the changes of commit
+c41c901 and runs the kit-update ECO again on the new final database. Run
+eighth-pass is its first full run (`runs/eighth-pass.rst`, with the trials in
+`runs/clock-tree-trial.rst` and `runs/scan-restitch-trial.rst`):
 
 - Each clock gate of `clk` drives its registers through two levels of its own,
   a driver at the gate and a leaf buffer for each group of up to 16 nearby
   registers, and gates with more than eight leaves are copied by region. The
   tree builder makes only the tree above the gates.
 - The scan chains are stitched again after the clock tree, within leaf
-  branches and clock gates where location allows
-  (`runs/scan-restitch-trial.rst`).
+  branches and clock gates where location allows.
 - Every repair session reads the constraints after its parasitics, so that
-  the port budgets count from the register that sign-off picks.
+  the port budgets count from the register that sign-off picks. On run
+  eighth-pass's final wires the flow and sign-off read the worst setup path
+  within 2 ps of each other.
+- The post-route clock trim runs only when a port register of `clk` lies more
+  than 40 ps from their mean at SS; in run eighth-pass none did.
 
-| figure, global-route stage | release 1.0 flow | release 1.1 flow | target |
+| figure | release 1.0 (run fifth-pass) | run eighth-pass | target |
 |---|---|---|---|
-| `clk` mean insertion at SS | 505.9 ps (tree stage) | 374.9 ps | at most 350 ps at the final stage |
-| `clk` skew at SS over every register | 158.2 ps (tree stage) | 101.5 ps | at most 60 ps at the final stage |
-| hold cells | 8,351 | 1,627 | at most 3,000 |
-| standard cells | 63,140 | 54,361 | |
-| setup and hold WNS in the flow | -35.8 ps at SS, -43.6 ps at FF | +0.7 ps at SS, +8.7 ps at FF | |
+| `clk` mean insertion at SS, final stage | 461.3 ps | 361.3 ps | at most 350 ps |
+| `clk` skew at SS over every register | 118.8 ps | 207.1 ps | at most 60 ps |
+| hold cells | 8,467 | 1,837 | at most 3,000 |
+| standard cells after routing (taps and fill aside) | 63,281 | 55,364 | about 50,000 |
+| setup WNS at SS, sign-off | +14.5 ps | -14.8 ps | >= 0 |
+| hold WNS at SS, TT and FF, sign-off | +9.0, +4.1, +1.0 ps | -0.2, +2.1, +1.0 ps | >= 0 |
+| power on the workload at TT | 121.85 mW | 120.65 mW | goal at most 118 mW |
+| static IR drop, worst rail | 2.38% | 2.38% | <= 2.5% |
 
-The same trial went on to the final stage: `clk` insertion at SS of 355.3 ps
-(mean) with 163.1 ps of skew, and 2,010 hold cells. The post-route clock trim
-raised the latest branch from 419.0 to 472.9 ps, and the flow's own report
-shows setup and hold misses (-16.4 ps at SS, -19.5 ps at FF). Sign-off was not
-run on it.
-
-The 85 `PDN-0110` warnings of the floorplan stage are explained in
-`runs/grid-notch.rst`; the grid was left as it is.
+The skew of run eighth-pass comes from one clock gate whose driver
+legalization had left 11.6 um away, and the mean from the balance's target at
+the 90th percentile. Both clock targets stand in `signoff/pending` after three
+attempts. A tree-stage trial with the driver held beside its gate took the
+latest register before the balance from 563.1 to 501.3 ps.
 
 ## Release 1.0
 
-Release 1.0 is built from commit 4cceb2d; the commits after it change only
-documents and the sign-off record `runs/signoff.csv`. Its sign-off rests on run
-seventh-pass: `make signoff` from a clean checkout of commit 0fef398 on an
-empty build folder, at 8 threads, with the ECO commits bddb053 and 4cceb2d
-pulled into the checkout before its ECO started, so that the checkout held the
-tree of 4cceb2d (`runs/eco.rst`, `runs/runs.rst`; the `--release` output is in
-`runs/release-1.0.rst`). Both configurations ended in SIGNOFF PASS with
-`--release` on that build.
+Release 1.0 is built from commit 4cceb2d: check out that commit and run `make
+signoff`. Its sign-off rests on run seventh-pass: `make signoff` from a clean
+checkout of commit 0fef398 on an empty build folder, at 8 threads, with the
+ECO commits bddb053 and 4cceb2d pulled into the checkout before its ECO
+started, so that the checkout held the tree of 4cceb2d (`runs/eco.rst`,
+`runs/runs.rst`; the `--release` output is in `runs/release-1.0.rst`). Both
+configurations ended in SIGNOFF PASS with `--release` on that build, under the
+limits of that time, which had no power goal. Against the locked limits of
+now, its power of 121.85 mW (frozen design) and 122.04 mW (ECO) misses the
+goal of 118 mW.
 
-- The frozen design is **signed off**: `SIGNOFF PASS yawl_dlog: 28 passed`
-  with `--record`, with the figures of runs fifth-pass and sixth-pass, and
-  `signoff run signoff/yawl_dlog.toml --release` ended in `SIGNOFF PASS
-  yawl_dlog: 29 passed`. There is no pending row.
-- The kit-update ECO is **signed off**: in the same run, `make eco`, `make
-  eco-checks`, `make eco-handoff` and `signoff run signoff/yawl_dlog_eco.toml
-  -j 12 --record` ended in `SIGNOFF PASS yawl_dlog-eco: 29 passed`, with the
-  figures of the trial on run sixth-pass's checkout (`SIGNOFF PASS
-  yawl_dlog-eco: 30 passed`). `signoff run signoff/yawl_dlog_eco.toml
-  --release -j 14`, on the same build, ended in `SIGNOFF PASS yawl_dlog-eco:
-  30 passed` (not applicable: antenna, rebuilt, levels, faults).
-- Both configurations' project checks passed: floorplan and scan, scan shift
-  simulation, four-state reset, SLVT share, latency probes and hand-off LEF for
-  the frozen design; banned instances, cells changed, frozen macros, pins,
-  outline and grid, and SLVT share for the ECO. `make handoff` and
-  `make eco-handoff` built both sets of views.
-
-What is open: mutant 109 survives (analysed in `runs/verification.rst`); the
-hold margin at FF is +1.0 ps on the frozen design and +2.8 ps on the ECO, which
-`doc/integration.rst` asks the chip to check.
-
-The locked limits set `cells = 100000`, twice the planned 50,000 cells, as the
-bound of sign-off's check `size`, which allows up to 1.5 times that setting. The
-design has 49,236 synthesised cells.
+Its ECO needed one scripted wire edit, for a router marker beside a supply
+via stack. The edit is kept in `eco/release-1.0/wire_patches.tcl`, outside
+the build and CI; at commit 4cceb2d it is `eco/wire_patches.tcl`, where the
+ECO's marker stage reads it. The current layout's list is empty.
 
 | target | limit | frozen design | ECO | source |
 |---|---|---|---|---|
@@ -96,11 +115,11 @@ design has 49,236 synthesised cells.
 | slew at pins, port buffers | 320 ps, every port | pass | pass | sign-off |
 | DRC classes beyond a stock block's | none | none | none | sign-off |
 | routing | no marker | pass | pass (after the scripted wire edit of `eco_5_drc`) | sign-off |
-| LVS, equivalence, crossings, gate-level simulation, power | pass | pass (121.9 mW) | pass (122.0 mW) | sign-off |
+| LVS, equivalence, crossings, gate-level simulation | pass | pass | pass | sign-off |
+| power on the workload at TT | goal at most 118 mW | 121.9 mW, a miss | 122.0 mW, a miss | sign-off |
 | SLVT share of cells | <= 32% | 12.34% | 10.35% | `make slvt`, `make eco-checks` |
 | banned cells after the kit update, cells changed | none, <= 20% | 4,380 banned | none; 8.23% changed, macros, pins, outline and grid unchanged | `make eco-banned`, `make eco-checks` |
-| clock skew over every register of `clk` | (own figure) | 118.8 ps at SS, 89.9 ps at TT | 129.1 ps (sign-off's figure) | `make clock-report`; sign-off |
-| throughput, two streams on two banks | >= 2000 records per 1000 cycles | 2000, and 2000 with groups with gaps | same RTL | bench runs test=workload and test=gap_groups |
+| clock skew over every register of `clk` | at most 60 ps (own target) | 118.8 ps at SS, 89.9 ps at TT | 129.1 ps (sign-off's figure) | `make clock-report`; sign-off |
 | write accepted to recorded in the coalescer | <= 5 cycles | 4 (5 for the second event of a group-crossing record) | same RTL | `make probes` |
 | same-set forward-and-merge | 1 cycle | 1 | same RTL | `make probes` |
 | utilization of the L at the floorplan stage | 52% | 52.19% | \- | `make check-floorplan` |
@@ -108,12 +127,27 @@ design has 49,236 synthesised cells.
 
 The frozen figures are those of runs fifth-pass, sixth-pass and seventh-pass,
 which agree; the ECO's are run seventh-pass's, at commit 4cceb2d, equal to the
-trial on run sixth-pass's checkout.
+trial on run sixth-pass's checkout. Release 1.0's throughput on groups with
+gaps was measured with filter aging off; with the timing registers at their
+reset values its RTL gives 1,854 records per 1,000 cycles (below).
 
-The bench (twelve runs with the chained directed tests, one of them the drain on a full ring with a host that reads `CNT_LINES`), coverage (100% of 892
-lines and 341 branches, two exclusions with reasons) and mutants (30 of 30, and
-19 of 20 in control logic, survivor analysed in `runs/verification.rst`) pass
-under `signoff run --only lock,design,bench,coverage,mutants`, which CI runs.
+The locked limits set `cells = 100000`, twice the planned 50,000 cells, as the
+bound of sign-off's check `size`, which allows up to 1.5 times that setting.
+
+## Verification
+
+| target | limit | current RTL | source |
+|---|---|---|---|
+| throughput, two streams on two banks | >= 2000 records per 1000 cycles | 2000 | bench run test=workload (`bench_records_per_kcycle`) |
+| the same with groups with gaps, timing registers at reset values | >= 2000 records per 1000 cycles | 2000 (1,854 before commit c41c901) | bench run test=gap_groups (`bench_gap_records_per_kcycle`) |
+
+The bench (twelve runs with the chained directed tests, one of them the drain
+on a full ring with a host that reads `CNT_LINES`), coverage (100% of 893
+lines and 343 branches, two exclusions with reasons) and mutants (30 of 30,
+and 19 of 20 in control logic, survivor analysed in `runs/verification.rst`)
+pass under `signoff run --only lock,design,bench,coverage,mutants`, which CI
+runs, and passed in run eighth-pass's whole sign-off run. `make model` gives
+no error in either Murphi model (commit e715fec).
 
 ## Contents
 
