@@ -165,8 +165,12 @@ constrained and exceptions among them. Causes and fixes:
        path read +31.3 ps, then routed every wire again. On the final wires
        the flow read -12.9 ps, with the reference register 2 ps from
        sign-off's.
-     - Commit cd25da9 runs route repair's swaps again on the new wires. On
-       this database that pass read -14.8 ps and left +5.0 ps (43 swaps).
+     - Commit cd25da9 runs route repair's swaps again on the new wires. On a
+       copy of this run's routed database that pass read -14.8 ps and left
+       +5.0 ps (43 swaps). Finished to a GDS, the copy passed sign-off's
+       slack check in every mode and corner with commit 86d306f's
+       constraints (setup +5.0 ps, hold +4.9 ps); its electrical check still
+       failed on the slew and ``scan_in[14]``, which that pass cannot mend.
    * - hold -0.2 ps and ``port_buffers``, ``scan_in[14]``
      - The restitch linked each chain's first flop to the port's net, and
        only hold repair had put a cell at the other 15 inputs.

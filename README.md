@@ -41,9 +41,11 @@ passed; failed: slack, electrical; open: goals`:
 - power 120.65 mW against the goal of 118 mW (open, `signoff/pending`).
 
 The flow now mends the first three causes (commit cd25da9): a buffer at each
-scan input, a second threshold-voltage pass on the final wires, which gave
-+5.0 ps setup and +6.0 ps hold at SS on the run's database, and slew repair by
-size in the post-route stage (not yet run). They take effect in the next
+scan input, a second threshold-voltage pass on the final wires, and slew
+repair by size in the post-route stage (not yet run). The second pass, run on
+a copy of the run's routed database and finished to a GDS, made sign-off's
+slack check pass in every mode and corner (setup +5.0 ps, hold +4.9 ps, with
+commit 86d306f's constraints). They take effect in the next
 layout run. Each miss stands in `signoff/pending` with its figure and cause.
 The kit-update ECO ran again on this database in the same run; its result is
 in the record.
@@ -181,7 +183,8 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make check-floorplan` | floorplan and scan rules on the placed database (`PLACED_ODB=` for another one) |
 | `make cts global-route detailed-route finish` | the later stages, each from the database of the one before; `detailed-route` ends with the repair on extracted wires |
 | `make route-repair` | that repair alone, from the router's database, followed by `route-eco` |
-| `make route-eco` | clock buffers for slew at TT, delay buffers on the early clock branches of the port registers of `clk` at SS, setup repair at SS and hold repair at SS, TT and FF after detailed routing, with only the new and resized cells legalized and their nets routed again |
+| `make route-eco` | clock buffers for slew at TT, delay buffers on the early clock branches of the port registers of `clk` at SS where one lies over 40 ps from their mean, slew repair by size, setup repair at SS and hold repair at SS, TT and FF after detailed routing, with only the new and resized cells legalized and every wire routed again on its guides; then `route-final-swap` |
+| `make route-final-swap` | route repair's threshold-voltage swaps once more, on the extraction of the post-route stage's wires, with 5 ps of margin |
 | `make probes` | latency probes on the RTL |
 | `make xstate` | four-state reset simulation in Icarus |
 | `make scan-sim` | shift through every scan chain of the final netlist |
