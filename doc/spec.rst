@@ -958,6 +958,12 @@ between the new line and the held one. The skid buffers of both record ports
 had the same pattern and were changed the same way. The ports and the outline
 did not change.
 
+A second change followed, at commit c41c901, for a failing test: the bench
+run gap_groups with the timing registers at their reset values accepted 1,854
+records per 1,000 cycles, because an update that evicted every aged way of its
+set filled the eviction FIFO. An update now evicts its victim only (Filter
+banks). The ports and the outline did not change.
+
 Results
 =======
 
