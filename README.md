@@ -16,9 +16,9 @@ of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
 from sign-off or the bench, and the outline did not change:
 
 - commit 855dce0: `log_ready` and the record ports no longer reach a clock-gate
-  enable (doc/spec.rst, RTL freeze);
+  enable (specification, RTL freeze);
 - commit c41c901: a filter-bank update evicts only its victim, so that two
-  records a cycle hold once filter ways age (doc/spec.rst, Filter banks). The
+  records a cycle hold once filter ways age (specification, Filter banks). The
   same commit leaves `scan_en` free in the shift mode, so that sign-off times
   its paths.
 
@@ -45,8 +45,8 @@ scan input, a second threshold-voltage pass on the final wires, and slew
 repair by size in the post-route stage (not yet run). The second pass, run on
 a copy of the run's routed database and finished to a GDS, made sign-off's
 slack check pass in every mode and corner (setup +5.0 ps, hold +4.9 ps, with
-commit 86d306f's constraints). They take effect in the next
-layout run. Each miss stands in `signoff/pending` with its figure and cause.
+commit 86d306f's constraints). The fixes take effect in the next layout run.
+Each miss stands in `signoff/pending` with its figure and cause.
 The kit-update ECO ran again on this database in the same run; its result is
 in the record.
 
