@@ -197,3 +197,23 @@ constrained and exceptions among them. Causes and fixes:
 
 Commit cd25da9's fixes were checked only as the table says; the next layout
 run is their test.
+
+The ECO
+-------
+
+``make eco`` ran on this run's final database beside the frozen design's
+sign-off run. At the time of this record it had not finished, and its
+sign-off run had not started:
+
+- the swap stage replaced 4,333 banned instances (4,380 in release 1.0);
+- the first repair took setup at SS from -38.4 to +6.0 ps and hold at FF from
+  -10.0 to +10.0 ps, with no slew or capacitance miss left;
+- the first route of the whole design ended at 0 markers;
+- on that route's extraction the second repair read setup at -330.2 ps at SS
+  and 192 slew misses, and left +10.0 ps with 46 slew and 1 capacitance miss
+  in the flow's own view; the cause of the -330.2 ps was not looked at;
+- the second route left 1 marker after each of its first two rounds and went
+  on to the next (up to 8).
+
+The ECO's figures and verdict on this layout are therefore unknown. Release
+1.0's ECO remains the signed-off one.

@@ -180,7 +180,7 @@ A dash means the run did not reach the stage that gives the figure.
      - clock-tree-trial.rst
    * - eighth-pass
      - c41c901, with commits up to 665defe pulled in
-     - whole sign-off on the GDS, ECO run again
+     - whole sign-off on the GDS; ECO unfinished
      - -14.8
      - -14.8
      - -0.2 at SS, +1.0 at FF

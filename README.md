@@ -47,8 +47,9 @@ a copy of the run's routed database and finished to a GDS, made sign-off's
 slack check pass in every mode and corner (setup +5.0 ps, hold +4.9 ps, with
 commit 86d306f's constraints). The fixes take effect in the next layout run.
 Each miss stands in `signoff/pending` with its figure and cause.
-The kit-update ECO ran again on this database in the same run; its result is
-in the record.
+The kit-update ECO started again on this database in the same run and had not
+finished its second route when this was written, so it has no sign-off yet
+(`runs/eighth-pass.rst`, The ECO).
 
 Release 1.0 (below) stays the signed-off layout for chip integration until a
 new layout passes.
