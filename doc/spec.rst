@@ -549,8 +549,10 @@ The block has full scan with 16 chains. Chains 0 to 14 run on ``clk`` and
 chain 15 on ``ring_clk``. Flops are swapped to ``SDFH`` scan flops in the
 floorplan stage, the chains are stitched by location after global placement
 and stitched again once the clock tree is built, so that a link stays under
-one leaf buffer or clock gate wherever location allows. The 12 synchronizer and reset synchronizer flops stay out of the
-chains. In run trial-place the chains hold 12,313 flops, 764 or 765 in each
+one leaf buffer or clock gate wherever location allows. The 12 flops of the six
+synchronizers and the 4 flops of the two reset synchronizers stay out of the
+chains; the reset synchronizers' flops have an asynchronous reset, which no scan
+flop has. In run trial-place the chains hold 12,313 flops, 764 or 765 in each
 ``clk`` chain and 841 in chain 15. The two modes are given below.
 
 ======  ===================  ==========================  ======================================
