@@ -65,9 +65,50 @@ proc destroy_routed_wires {block} {
   return $count
 }
 
+# The nets whose guides come within reach (um) of a marker's box in a router's report. Routed again
+# alone, a marked net keeps its marker where the wires of its neighbours fill the other tracks of its
+# guide: in the ECO of run eighth-pass, an M3 spacing marker between net15904 and the top edge of
+# the regfile macro filter_bank1.gen_way[1].ram.regfile stayed through two rounds that destroyed
+# the wires of net15904 alone, and went in one round once the wires of the 107 nets whose guides
+# lie within 1 um of it were destroyed as well.
+proc nets_near_markers {block text reach} {
+  set margin [ord::microns_to_dbu $reach]
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+      [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+  }
+  if {[llength $boxes] != [regexp -all {violation type} $text]} {
+    error "nets_near_markers: [llength $boxes] boxes for [regexp -all {violation type} $text] markers"
+  }
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set near 0
+      foreach area $boxes {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
 # prefix names the messages, rounds bounds the router's runs, failed is written when it gives up.
 # From round widen on, a round that leaves markers (not one stopped by DRT-1231, which names its
-# pin's net) destroys every wire rather than the marked nets' alone: on run third-pass's database, 1,939 changed nets routed among the old wires
+# pin's net) destroys every wire rather than those of the marked nets and of the nets near them: on run third-pass's database, 1,939 changed nets routed among the old wires
 # stopped at 2,392 markers in the second round, and their marked nets made 13,569 in the third.
 # end_iter, when above 0, ends each run of the router after that many iterations, so that a round
 # stuck on a few markers hands them to the next round: in the ECO trial on run third-pass's
@@ -113,7 +154,8 @@ proc route_in_rounds {block prefix rounds widen end_iter route_log drc_report fa
       if {$markers == 0} {
         break
       }
-      set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
+      set names [lsort -unique [concat [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}] \
+        [nets_near_markers $block $text 1.0]]]
       set what "$markers markers"
     }
 
