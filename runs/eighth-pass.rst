@@ -217,3 +217,20 @@ sign-off run had not started:
 
 The ECO's figures and verdict on this layout are therefore unknown. Release
 1.0's ECO remains the signed-off one.
+
+The second route was stopped in its third round. Its first round was run once
+more on its own, in a scratch folder, with one round allowed
+(``ECO_ROUTE_ROUNDS = 1``), so that the router's report and the database
+stayed: the marker is an M3 spacing marker, 18 by 16 nm at (116.640,
+69.360) um, between ``net15904`` and the regfile macro
+``filter_bank1.gen_way[1].ram.regfile``, whose top edge lies at y = 69.360 um
+and whose M1 to M3 obstructions cover the whole macro. ``net15904`` joins two
+buffers that the second repair put on a long wire (``wire15904`` and
+``wire15905``, 52 um apart). Its route runs along the first M2 track above the
+macro and takes a via to M3 there, whose M3 pad lies 16 nm from the macro's
+obstruction. The wires of the 107 nets whose guides lie within 1 um of the
+marker were then destroyed in that database and the router run again: 0
+markers after one round (about 10 minutes at 6 threads). Rounds that rerouted
+``net15904`` alone had kept the marker, since its neighbours' wires filled the
+other tracks of its guide. Commit a9c87fb makes each round destroy the
+wires of the nets near every marker as well as the marked nets'.
