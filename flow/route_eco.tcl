@@ -106,6 +106,67 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name $inst
   }
 }
+# cells at the detailed route's markers on M1
+# A marker on M1 lies between cell pins and the router's access to them, which come with the cells'
+# places: in run ninth-pass the detailed route ended its 50 iterations at one M1 spacing marker
+# between the Y pins of MAJIxp5 _78851_ and NAND5xp2 _78844_, which abut, where the access via on
+# one pin came 17 nm from the other pin. One cell at each such marker is legalized again with a site
+# of padding on either side, and its nets are routed again with the changed nets.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "$prefix: no report $drc_report of the detailed route"
+}
+set stream [open $drc_report]
+set drc_text [read $stream]
+close $stream
+set parts [lrange [split [string map {"violation type:" "\x01"} $drc_text] "\x01"] 1 end]
+set padded [dict create]
+foreach part $parts {
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $part -> x1 y1 x2 y2 layer]} {
+    error "$prefix: marker without a box in $drc_report: $part"
+  }
+  if {$layer ne "M1"} {
+    continue
+  }
+  set reach [ord::microns_to_dbu 0.05]
+  set x1 [expr {[ord::microns_to_dbu $x1] - $reach}]
+  set y1 [expr {[ord::microns_to_dbu $y1] - $reach}]
+  set x2 [expr {[ord::microns_to_dbu $x2] + $reach}]
+  set y2 [expr {[ord::microns_to_dbu $y2] + $reach}]
+  set cells {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $part] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$prefix: marker net $name not in the design"
+    }
+    foreach pin [$net getITerms] {
+      set box [$pin getBBox]
+      set inst [$pin getInst]
+      if {![[$inst getMaster] isBlock] && [$box xMax] >= $x1 && [$box xMin] <= $x2 &&
+          [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        lappend cells [$inst getName]
+      }
+    }
+  }
+  set cells [lsort -unique $cells]
+  if {[llength $cells] == 0} {
+    error "$prefix: no cell pin at the M1 marker: $part"
+  }
+  if {[llength [lmap name $cells {expr {[dict exists $padded $name] ? $name : [continue]}}]] == 0} {
+    dict set padded [lindex $cells 0] [$block findInst [lindex $cells 0]]
+  }
+}
+set resized [expr {[dict size $changed_cells] - $new_cells}]
+dict for {name inst} $padded {
+  set cell [sta::find_instance $name]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "$prefix: no timing instance for $name"
+  }
+  set_placement_padding -instances $cell -left 1 -right 1
+  dict set changed_cells $name $inst
+}
+puts "$prefix: [llength $parts] markers of the detailed route, [dict size $padded] cells at markers on M1 padded"
+
 set changed_nets [dict create]
 dict for {name inst} $changed_cells {
   foreach pin [$inst getITerms] {
@@ -115,7 +176,7 @@ dict for {name inst} $changed_cells {
     }
   }
 }
-puts "$prefix: $new_cells new cells, [expr {[dict size $changed_cells] - $new_cells}] resized,\
+puts "$prefix: $new_cells new cells, $resized resized, [dict size $padded] padded,\
   [dict size $changed_nets] nets to route again"
 
 # legalization of the new and resized cells alone
