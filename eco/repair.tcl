@@ -3,15 +3,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SWAP_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 
-# constraints with the built tree
-set ::clock_tree_built 1
-foreach file $::env(TIMING_SDC_FILES) {
-  source $file
-}
-# Setup from scan_en is timed only in the shift mode, at the shift period. Its hold stays timed.
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
 # parasitics
 # Every net keeps the frozen wires extracted with the updated rules, since the swaps moved no wire.
 # The placement estimate is made first, so that the nets that repair changes are estimated again
@@ -35,6 +26,17 @@ if {[info exists ::env(ECO_CLOCK_SPEF)] && $::env(ECO_CLOCK_SPEF) ne ""} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# constraints with the built tree
+# The constraints are read after the parasitics, so that the port budgets count from the register
+# that sign-off picks (eco/vt_fix.tcl gives the figures).
+set ::clock_tree_built 1
+foreach file $::env(TIMING_SDC_FILES) {
+  source $file
+}
+# Setup from scan_en is timed only in the shift mode, at the shift period. Its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 set_dont_use $::env(DONT_USE_CELLS)
 

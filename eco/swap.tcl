@@ -2,7 +2,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_ODB)
 
-# constraints with the built tree, extracted wires of the frozen database
+# extracted wires of the frozen database, then the constraints with the built tree
+read_spef $::env(ECO_SPEF)
+# The constraints are read after the parasitics, so that the port budgets count from the register
+# that sign-off picks (eco/vt_fix.tcl gives the figures).
 set ::clock_tree_built 1
 foreach file $::env(TIMING_SDC_FILES) {
   source $file
@@ -10,7 +13,6 @@ foreach file $::env(TIMING_SDC_FILES) {
 # Setup from scan_en is timed only in the shift mode, at the shift period. Its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
 
 set stream [open $::env(ECO_BANNED)]
 set banned [lsearch -all -inline -not [split [read $stream] "\n"] ""]

@@ -9,6 +9,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ROUTE_ODB)
 set block [ord::get_db_block]
 
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+# The constraints are read after the parasitics, so that the port budgets count from the register
+# nearest the mean clock arrival on the extracted wires, as sign-off counts them. Read before the
+# parasitics, on the ECO of run ninth-pass, the threshold-voltage pass read setup at SS as +6.0 ps
+# where sign-off read -23.6 ps (log_ready); read after them it read -20.8 ps.
 set ::clock_tree_built 1
 foreach file $::env(TIMING_SDC_FILES) {
   source $file
@@ -16,9 +23,6 @@ foreach file $::env(TIMING_SDC_FILES) {
 # Setup from scan_en is timed only in the shift mode, at the shift period. Its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 # margins against sign-off's reading of the same extraction
 set margin [expr {$::env(ECO_VT_MARGIN_PS) * 1e-12}]
