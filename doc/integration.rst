@@ -137,17 +137,30 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views below from the final database into
-``build/handoff``. The views to integrate are release 1.0's, built at commit
-4cceb2d, because the layout of the current RTL is not signed off yet (see
-the README). They were built for runs fifth-pass and sixth-pass, whose
-frozen design is signed off (see the README). ``make eco-handoff`` builds the
-same views of the kit-update ECO into ``build/eco/handoff``, with the updated
-Liberty; they were built in run seventh-pass from the ECO's final database,
-which is signed off (``SIGNOFF PASS yawl_dlog-eco``). A chip built with the
-updated kit takes the ECO's views.
+``build/handoff``, and ``make eco-handoff`` builds the same views of the
+kit-update ECO into ``build/eco/handoff``, with the updated Liberty. A chip
+built with the updated kit takes the ECO's views.
 
-Hold at FF inside the block has +1.0 ps at sign-off in run fifth-pass, and
-+4.1 ps at TT. The margin is small, so the chip should check hold on the paths
+The views to integrate are release 1.0's, built at commit 4cceb2d, because
+the layout of the current RTL is not signed off yet (see the README). Release
+1.0's frozen design and ECO both passed sign-off under the limits of their
+time (runs fifth-pass to seventh-pass). The current layout, run ninth-pass,
+passes every check of the frozen design but the power goal, and its ECO
+misses setup and slew (see the README). Both layouts have the outline fixed
+in run second-pass.
+
+The chip balances its clocks to the block's insertion delay, the mean clock
+arrival at the block's port registers, which sign-off gives as follows.
+
+===========  ============  ===========================
+run          clock         SS / TT / FF
+===========  ============  ===========================
+ninth-pass   ``clk``       374.5 / 272.9 / 215.0 ps
+ninth-pass   ``ring_clk``  215.7 / 154.1 / 119.3 ps
+===========  ============  ===========================
+
+Hold at FF inside the block has +1.0 ps at sign-off in run fifth-pass (release
+1.0), and +3.5 ps in run ninth-pass. The margin is small, so the chip should check hold on the paths
 through the block's ports with the block's netlist and SPEF as well as with its
 timing views. The timing views
 rest on the macros' typical-only models, so their macro arcs are estimates. Each timing view

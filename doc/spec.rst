@@ -982,24 +982,24 @@ typical view are estimates.
      - run
    * - setup, SS 0.63 V 100 C with OCV
      - 0 ps slack
-     - -18.1 ps on 1 endpoint, ``log_ready`` to the output clock gate
-     - run second-pass, sign-off
+     - +13.7 ps in ``func``, +166.1 ps in ``shift``
+     - run ninth-pass, sign-off
    * - hold, SS, TT and FF
      - 0 ps slack
-     - +0.5 ps
-     - run second-pass, sign-off
+     - +7.5, +8.9 and +3.5 ps
+     - run ninth-pass, sign-off
    * - tightest loops, frozen design
      - 40 ps slack
      - not measured
      -
    * - SLVT share
      - at most 32%
-     - 10.28% after routing
-     - run second-pass, make slvt
+     - 12.87% after routing
+     - run ninth-pass, make slvt
    * - static IR drop, each net
      - at most 2.5%
-     - pass on VDD and VSS
-     - run second-pass, sign-off
+     - 2.38% on the worst rail (VSS)
+     - run ninth-pass, sign-off
    * - accepted to recorded in the coalescer
      - at most 5 cycles
      - 4 cycles, 5 for the second event of a record that crosses a group
@@ -1019,16 +1019,16 @@ typical view are estimates.
      - run second-pass, make check-floorplan
    * - placed standard cells
      - about 50,000
-     - 54,999 with taps after placement, 62,023 after routing
-     - run second-pass
+     - 49,306 after synthesis, 55,682 after routing
+     - run ninth-pass, sign-off
    * - ECO, changed standard-cell instances
      - at most 20%
-     - not started
-     -
+     - 9.46%
+     - run ninth-pass, make eco-checks
    * - ECO, banned instances
      - 0
-     - not started
-     -
+     - 0
+     - run ninth-pass, make eco-checks
 
 The cell counts of run trial-place by stage are given below.
 

@@ -188,3 +188,13 @@ A dash means the run did not reach the stage that gives the figure.
      - none beyond a stock block's; router 0 markers
      - 8,431
      - eighth-pass.rst
+   * - ninth-pass
+     - d447436 to the detailed route, then 28c2869 on the same build
+     - whole sign-off on the GDS; ECO and its sign-off
+     - +13.7
+     - 0
+     - +3.5 at FF (+7.5 at SS)
+     - 0
+     - none beyond a stock block's; router 1 marker after detailed route, 0 after the post-route stage
+     - 8,467
+     - ninth-pass.rst

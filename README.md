@@ -8,7 +8,7 @@ line, to a host ring. The block is one flat level, `yawl_dlog`, in ASAP7 at
 1.0 GHz, with ten SRAM macros and about 50,000 placed standard cells. The chip
 instantiates it twice.
 
-![routed frozen design of run eighth-pass, units in colour](runs/eighth-pass-route.png)
+![routed frozen design of run ninth-pass, units in colour](runs/ninth-pass-route.png)
 
 The RTL was frozen at commit 1a2ee57, with the outline of run second-pass: a die
 of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
@@ -24,72 +24,87 @@ from sign-off or the bench, and the outline did not change:
 
 ## Status
 
-The current RTL and constraints are **not signed off**. Their first layout,
-run eighth-pass (`runs/eighth-pass.rst`), is `make signoff` from a clean
-checkout of commit c41c901 with the later commits up to 665defe pulled in
-before the steps that read them. It ended in `SIGNOFF FAIL yawl_dlog: 24
-passed; failed: slack, electrical; open: goals`:
+The current RTL and constraints are laid out in run ninth-pass
+(`runs/ninth-pass.rst`), with the flow of commit 28c2869. `make signoff` from
+a clean checkout of commit 28c2869 on an empty build folder, at 8 threads,
+built that final database again and gave the same frozen sign-off: equal DEF,
+netlist and SPEF, a GDS that differs only in its date fields, and equal
+sign-off figures.
 
-- setup -14.8 ps at SS in `func`, `log_ready` to `ring_writer.log_data[86]`;
-- hold -0.2 ps at SS, `scan_in[14]` to a scan flop, and `port_buffers` at the
-  same input;
-- slew 344.5 ps against 320 ps at one flop input;
-- setup in `shift` from `scan_en` to the registers of `ring_clk` (-397 ps at
-  SS), under the 1 ns bound of the clock crossings. Commit 86d306f gives those
-  paths a bound of `ring_clk`'s period, and sign-off's slack, sdc, constrained
-  and exceptions checks with it on the same database no longer show them;
-- power 120.65 mW against the goal of 118 mW (open, `signoff/pending`).
+The frozen design ended in `SIGNOFF OPEN yawl_dlog (not signed off): 27
+passed; open: goals`. Every check passes, among them slack (setup +13.7 ps
+at SS in `func`, +166.1 ps in `shift`; hold +7.5, +8.9 and +3.5 ps at SS, TT
+and FF), electrical (slew and port buffers), clocks, routing, DRC, LVS, IR
+drop (2.38%), the bench, coverage and mutants. The one open item is the power
+goal: 120.51 mW against 118 mW, of which the macros' Liberty views give
+107.73 mW (`signoff/pending`).
 
-The flow now mends the first three causes (commit cd25da9): a buffer at each
-scan input, a second threshold-voltage pass on the final wires, and slew
-repair by size in the post-route stage (not yet run). The second pass, run on
-a copy of the run's routed database and finished to a GDS, made sign-off's
-slack check pass in every mode and corner (setup +5.0 ps, hold +4.9 ps, with
-commit 86d306f's constraints). The fixes take effect in the next layout run.
-Each miss stands in `signoff/pending` with its figure and cause.
-The kit-update ECO started again on this database in the same run and had not
-finished its second route when this was written, so it has no sign-off yet
-(`runs/eighth-pass.rst`, The ECO).
+The kit-update ECO on that database ended in `SIGNOFF FAIL yawl_dlog-eco:
+26 passed; failed: slack, electrical; open: goals`, first and after the
+threshold-voltage pass below:
 
-Release 1.0 (below) stays the signed-off layout for chip integration until a
-new layout passes.
+- setup -23.6 ps at SS, `log_ready` to `ring_writer.log_data[3]`, 8
+  endpoints. The ECO's stages read the constraints before the parasitics, so
+  their port budgets counted from another register than sign-off's, and they
+  read this path at +6.0 ps. Commit f0d4892 reads them after the parasitics,
+  as the frozen flow does. Its threshold-voltage pass, run again with that
+  commit on the same routed ECO, swapped 20 cells to SLVT on these paths,
+  and sign-off then read -0.8 ps at one endpoint (`log_data[256]`): the
+  pass found no more cells that it may swap before its 3 ps margin. The
+  ECO's repairs, which run before its routes, have not run with the new
+  order.
+- slew up to 367.9 ps against 320 ps at 27 pins of two nets: a scan flop
+  (`filter_bank1.f3_old[121]`, whose SLVT flavour the kit update bans) over
+  a long wire to 4 loads, and a `BUFx5_ASAP7_75t_SL` driving 47 loads. The
+  ECO's repairs did not mend them, and a threshold-voltage swap cannot; they
+  need a larger driver or a buffer and a route of their nets. Not mended.
+
+Its own checks passed: no banned instance, 9.46% of cells changed (20%
+allowed), macros, pins, outline and grid equal to the frozen design's, SLVT
+share 10.48%. Both ECO misses and the power goal stand in `signoff/pending`.
+
+The current layout is therefore not signed off, and release 1.0 (below) stays
+the signed-off layout for chip integration. The hand-off views of the current
+layout are built by `make handoff` and `make eco-handoff`
+(`doc/integration.rst`).
 
 ## Release 1.1, in progress
 
 Release 1.1 rebuilds the clock tree of `clk`, takes in the changes of commit
-c41c901 and runs the kit-update ECO again on the new final database. Run
-eighth-pass is its first full run (`runs/eighth-pass.rst`, with the trials in
+c41c901 and runs the kit-update ECO again on the new final database
+(`runs/eighth-pass.rst`, `runs/ninth-pass.rst`, with the trials in
 `runs/clock-tree-trial.rst` and `runs/scan-restitch-trial.rst`):
 
 - Each clock gate of `clk` drives its registers through two levels of its own,
   a driver at the gate and a leaf buffer for each group of up to 16 nearby
   registers, and gates with more than eight leaves are copied by region. The
-  tree builder makes only the tree above the gates.
+  tree builder makes only the tree above the gates. A driver that
+  legalization leaves 3 um or more from its gate is moved back beside it.
 - The scan chains are stitched again after the clock tree, within leaf
-  branches and clock gates where location allows.
-- Every repair session reads the constraints after its parasitics, so that
-  the port budgets count from the register that sign-off picks. On run
-  eighth-pass's final wires the flow and sign-off read the worst setup path
-  within 2 ps of each other.
-- The post-route clock trim runs only when a port register of `clk` lies more
-  than 40 ps from their mean at SS; in run eighth-pass none did.
+  branches and clock gates where location allows, with a buffer at each scan
+  input.
+- Every repair session, the ECO's included (commit f0d4892), reads the
+  constraints after its parasitics, so that the port budgets count from the
+  register that sign-off picks.
+- After the post-route stage, route repair's threshold-voltage swaps run once
+  more on the new wires.
 
-| figure | release 1.0 (run fifth-pass) | run eighth-pass | target |
-|---|---|---|---|
-| `clk` mean insertion at SS, final stage | 461.3 ps | 361.3 ps | at most 350 ps |
-| `clk` skew at SS over every register | 118.8 ps | 207.1 ps | at most 60 ps |
-| hold cells | 8,467 | 1,837 | at most 3,000 |
-| standard cells after routing (taps and fill aside) | 63,281 | 55,364 | about 50,000 |
-| setup WNS at SS, sign-off | +14.5 ps | -14.8 ps | >= 0 |
-| hold WNS at SS, TT and FF, sign-off | +9.0, +4.1, +1.0 ps | -0.2, +2.1, +1.0 ps | >= 0 |
-| power on the workload at TT | 121.85 mW | 120.65 mW | goal at most 118 mW |
-| static IR drop, worst rail | 2.38% | 2.38% | <= 2.5% |
+| figure | release 1.0 (run fifth-pass) | run eighth-pass | run ninth-pass | target |
+|---|---|---|---|---|
+| `clk` mean insertion at SS, final stage | 461.3 ps | 361.3 ps | 402.3 ps | at most 350 ps |
+| `clk` skew at SS over every register | 118.8 ps | 207.1 ps | 132.0 ps | at most 60 ps |
+| hold cells | 8,467 | 1,837 | 2,176 | at most 3,000 |
+| standard cells after routing (taps and fill aside) | 63,281 | 55,364 | 55,682 | about 50,000 |
+| setup WNS at SS, sign-off, frozen design / ECO | +14.5 / +2.9 ps | -14.8 ps / \- | +13.7 / -0.8 ps | >= 0 |
+| hold WNS at SS, TT and FF, sign-off, frozen design | +9.0, +4.1, +1.0 ps | -0.2, +2.1, +1.0 ps | +7.5, +8.9, +3.5 ps | >= 0 |
+| power on the workload at TT, frozen design / ECO | 121.85 / 122.04 mW | 120.65 mW / \- | 120.51 / 120.71 mW | goal at most 118 mW |
+| static IR drop, worst rail | 2.38% | 2.38% | 2.38% | <= 2.5% |
+| cells changed by the ECO | 8.23% | \- | 9.46% | at most 20% |
 
-The skew of run eighth-pass comes from one clock gate whose driver
-legalization had left 11.6 um away, and the mean from the balance's target at
-the 90th percentile. Both clock targets stand in `signoff/pending` after three
-attempts. A tree-stage trial with the driver held beside its gate took the
-latest register before the balance from 563.1 to 501.3 ps.
+Both clock targets stand in `signoff/pending` after four attempts. The
+balance lifts every branch to the 90th percentile of the arrivals on global
+routes, so the mean follows the slowest tenth of the branches; in run
+ninth-pass that percentile was 433.1 ps.
 
 ## Release 1.0
 
@@ -149,7 +164,8 @@ on a full ring with a host that reads `CNT_LINES`), coverage (100% of 893
 lines and 343 branches, two exclusions with reasons) and mutants (30 of 30,
 and 19 of 20 in control logic, survivor analysed in `runs/verification.rst`)
 pass under `signoff run --only lock,design,bench,coverage,mutants`, which CI
-runs, and passed in run eighth-pass's whole sign-off run. `make model` gives
+runs, and passed in run ninth-pass's whole sign-off runs of the frozen design
+and the ECO. `make model` gives
 no error in either Murphi model (commit e715fec).
 
 ## Contents
@@ -184,7 +200,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make check-floorplan` | floorplan and scan rules on the placed database (`PLACED_ODB=` for another one) |
 | `make cts global-route detailed-route finish` | the later stages, each from the database of the one before; `detailed-route` ends with the repair on extracted wires |
 | `make route-repair` | that repair alone, from the router's database, followed by `route-eco` |
-| `make route-eco` | clock buffers for slew at TT, delay buffers on the early clock branches of the port registers of `clk` at SS where one lies over 40 ps from their mean, slew repair by size, setup repair at SS and hold repair at SS, TT and FF after detailed routing, with only the new and resized cells legalized and every wire routed again on its guides; then `route-final-swap` |
+| `make route-eco` | clock buffers for slew at TT, delay buffers on the early clock branches of the port registers of `clk` at SS where one lies over 40 ps from their mean, slew repair by size, setup repair at SS and hold repair at SS, TT and FF after detailed routing, a cell at each M1 marker of the detailed route given a site of padding, with only these new, resized and padded cells legalized and every wire routed again on its guides; then `route-final-swap` |
 | `make route-final-swap` | route repair's threshold-voltage swaps once more, on the extraction of the post-route stage's wires, with 5 ps of margin |
 | `make probes` | latency probes on the RTL |
 | `make xstate` | four-state reset simulation in Icarus |
