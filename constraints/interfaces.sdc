@@ -68,14 +68,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock-domain crossings
-# Only a handshake's request, acknowledge and held data cross, through dlog_sync on the request and
-# acknowledge. The data settles within one core period, well before the synchronized request acts.
+# Between the registers of the two clocks only a handshake's request, acknowledge and held data
+# cross, through dlog_sync on the request and acknowledge. The data settles within one core period,
+# well before the synchronized request acts, so its hold is not timed. The hold exceptions start at
+# registers, so that they leave out scan_en, whose input delay also counts from clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 
 # scan_en also reaches the scan flops and clock gates of ring_clk. Its 400 ps budget counts from
 # clk, and at those registers it must settle within ring_clk's period of 10 ns, which it has in
-# both modes, in place of the handshake's one core period.
+# both modes, in place of the handshake's one core period. Its hold there is timed against clk's
+# mean arrival, as at the registers of clk.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

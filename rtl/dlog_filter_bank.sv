@@ -372,14 +372,17 @@ module dlog_filter_bank
   logic do_sweep;
   logic do_drain;
   logic [WAYS-1:0] update_evict;
+  logic [WAYS-1:0] sweep_evict;
 
   assign do_update = f2_valid && f2_update;
   assign do_sweep = f2_valid && !f2_update && !f2_drain;
   assign do_drain = f2_valid && f2_drain;
   assign update_evict = {WAYS{!hit}} & victim & way_valid;
+  // the sweep evicts the lowest aged way of its set, one eviction a visit
+  assign sweep_evict = way_aged & ~(way_aged - 1'b1);
   assign target_next = {WAYS{do_update}} & (way_hit | ({WAYS{!hit}} & victim));
   assign evict_next = ({WAYS{do_update}} & update_evict)
-                    | ({WAYS{do_sweep}} & way_aged)
+                    | ({WAYS{do_sweep}} & sweep_evict)
                     | ({WAYS{do_drain}} & way_valid);
 
   always_comb begin
