@@ -208,6 +208,8 @@ Ports
 and the scan chains' apply in shift mode, in which both clocks run at 10 ns.
 ``scan_en`` also reaches the scan flops and clock gates of ``ring_clk``, where
 it must settle within 10 ns of the ``clk`` edge from which its budget counts.
+Its hold there is timed in shift mode from that edge, as at the registers of
+``clk``.
 
 Write-record ports
 ==================
