@@ -83,8 +83,8 @@ a result is given only where that run has been made.
        cycles gives 1,969 records per 1,000 cycles.
      - The sweep takes idle slots only. Ages are epochs. An update evicts
        only its victim, which is an aged way whenever the set holds one, and
-       the sweep takes the other aged ways. The workload includes traffic with
-       no reuse.
+       a sweep visit evicts the lowest aged way of its set. The workload
+       includes traffic with no reuse.
      - bench run test=workload
      - pass, 2,000 records per 1,000 cycles
    * - R8

@@ -573,8 +573,10 @@ Outcomes where requests meet
        occupy two ways, and no page is lost.
    * - sweep and update on one set
      - The update takes the slot, and the sweep issues only while the input
-       FIFO is empty. An aged way is evicted once, by the sweep, as the victim
-       of a later miss or by the drain, whichever comes first.
+       FIFO is empty. A sweep visit evicts the lowest aged way of the set and
+       leaves the others. An aged way is evicted once, by a sweep visit that
+       finds it the lowest aged way, as the victim of a later miss or by the
+       drain, whichever comes first.
    * - drain against traffic
      - The records named before the marker are those given under Hand-off.
        Records offered while the drain runs wait at the port.

@@ -187,11 +187,9 @@ An update takes an eviction from the input FIFO and looks up its set.
   way with the greatest age (the lowest index on a tie), whose group is
   evicted. That way is an aged one whenever the set holds one.
 
-An update evicts no way but its victim. Other aged ways of the set stay until
-the sweep visits the set, a later miss takes them as its victim, or the drain.
-An update therefore pushes at most one eviction, as many as the run builder
-takes from the bank in a cycle, and updates at one a cycle never fill the
-eviction FIFO.
+An update evicts no way but its victim, so it pushes at most one eviction, as
+many as the run builder takes from the bank in a cycle. Updates at one a
+cycle therefore never fill the eviction FIFO.
 
 The evictions of one operation enter the eviction FIFO in way order, way 0
 first, and operations keep their order. An evicted way is written as an
@@ -199,24 +197,36 @@ all-zero word, and the write mask is always all ones. An eviction is offered
 at the bank's output 4 or 5 cycles after its update entered the input FIFO.
 
 The background sweep is an operation in the same pipeline. It visits sets 0 to
-127 in turn, evicts aged ways, and issues in every cycle in which the input
-FIFO is empty, initialization has finished and the eviction FIFO has room for
-its evictions. It stops while the drain sweep is requested. A forced sweep
-slot would cost the two records a cycle, so under continuous full-rate
-traffic the sweep waits. This delays logging and loses nothing, because the
-drain visits all sets. Note that the age is taken modulo 8, so a way that no
-operation visits for 8 epochs or more can read as young again. It leaves at a
-later visit that finds it aged, or at the next drain.
+127 in turn and evicts the lowest aged way of the set, one way a visit at
+most. It issues in every cycle in which the input FIFO is empty,
+initialization has finished and the eviction FIFO has room for its
+evictions. It stops while the drain sweep is requested. A forced sweep slot
+would cost the two records a cycle, so under continuous full-rate traffic the
+sweep waits. This delays logging and loses nothing, because the drain visits
+all sets.
+
+The sweep evicts one way a visit because it shares the eviction credits with
+the updates. When every record opens a new group the credits stay at their
+floor of four, and a visit that evicted four aged ways would hold the next
+updates for three cycles, in which the input FIFO can fill and a port's ready
+drop.
+
+An aged way that is not evicted stays until a later sweep visit finds it the
+lowest aged way of its set, a later miss takes it as its victim, or the
+drain. Note that the age is taken modulo 8, so a way that stays 8 epochs or
+more after its last update can read as young again. It then leaves as the
+victim of a miss, by the sweep once it reads as aged again, or at the next
+drain.
 
 The drain sweep also waits for an empty input FIFO, visits every set once and
 evicts every valid way. Its done flag rises in the cycle after set 127's
 evictions are pushed and falls with the request.
 
-Up to four groups can be pushed into the eviction FIFO in one cycle and one is
-popped. Credits count the free places not yet promised to an operation in
-flight. An operation issues only when at least four credits remain and takes
-four. F3 returns four less the number of evictions it pushed, and each pop
-returns one.
+Only a drain-sweep operation can push more than one group into the eviction
+FIFO in one cycle, and it can push four. At most one is popped a cycle.
+Credits count the free places not yet promised to an operation in flight. An
+operation issues only when at least four credits remain and takes four. F3
+returns four less the number of evictions it pushed, and each pop returns one.
 
 After reset each bank writes invalid entries to all four ways of each set
 through the write ports alone, one set on each of the first 128 edges after
@@ -894,7 +904,7 @@ A unit that receives a message its state does not expect is an error.
    * - model
      - size
      - checks
-     - result (``make model``, 4 threads)
+     - result (``make model``, 2 threads)
    * - messages
      - two streams, crossbar, coalescer, two filters, run builder, ring writer,
        host and the nine drain steps; lines of two records, a one-line ring,
@@ -903,15 +913,15 @@ A unit that receives a message its state does not expect is an error.
      - order (nothing owed at the marker), no invented page, ring-full rule,
        marker base and ``hoff_prod_ptr``, the four-phase handshake, every
        drain ends
-     - no error, 9,103,952 states, about 135 s
+     - no error, 9,103,952 states, about 130 s
    * - filter pipeline
      - one bank cycle by cycle: F0 to F3, forwarding from the three
        operations ahead, sweep in idle slots, drain sweep, credits; two sets
        of two ways, three keys in set 0 and one in set 1, input FIFO 2,
-       eviction FIFO 8 with 2 reserved an operation, the sweep's aged ways and
-       an update's victim chosen freely at F2
+       eviction FIFO 8 with 2 reserved an operation, the way a sweep evicts
+       (none or any one) and an update's victim chosen freely at F2
      - one way a key and set, no page lost or invented, credits, deadlock
-     - no error, 8,550,821 states, about 160 s
+     - no error, 7,939,068 states, about 245 s
 
 The messages model leaves out LRU and victim choice (one group a bank), cycle
 timing, resets and the register ring. The pipeline model follows one page a
@@ -920,10 +930,10 @@ coalescer evictions in flight. Only set 0 can fill. An update that misses
 there when it is full evicts its victim, also when an operation ahead has just
 written that way and forwards it. The model checks that the victim's page
 reaches the eviction FIFO whichever way is picked, but not that the way with
-the greatest age is picked. Capacity eviction with four ways is left to the
-bench's ``set_pressure`` case. A read at the edge of a write to the same set
-gives undefined data in the model, so any use of it without forwarding is an
-error.
+the greatest age is picked, nor that a sweep takes the lowest aged way.
+Capacity eviction with four ways is left to the bench's ``set_pressure``
+case. A read at the edge of a write to the same set gives undefined data in
+the model, so any use of it without forwarding is an error.
 
 Writing the models fixed these rules, which the RTL follows:
 

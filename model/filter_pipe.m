@@ -154,6 +154,19 @@ begin
     & !(stage3.valid & stage3.kind = UPDATE);
 end;
 
+function ways_in(mask: way_mask_t): 0..WAYS;
+var
+  count: 0..WAYS;
+begin
+  count := 0;
+  for way: way_t do
+    if mask / (1 << way) % 2 = 1 then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function holds(entry: entry_t; key: key_t): boolean;
 begin
   return entry.valid & entry.key = key & entry.page;
@@ -192,7 +205,7 @@ begin
   return false;
 end;
 
--- F2: forward, compare, merge, pick the victim or the aged ways of a sweep
+-- F2: forward, compare, merge, pick the victim or the way a sweep evicts
 procedure resolve(var result: result_t; old: way_mask_t; oldest: way_t);
 var
   view: ways_t;
@@ -330,15 +343,15 @@ begin
   end;
 end;
 
--- Ages are not kept: old picks the aged ways that a sweep evicts at F2, and
--- oldest the victim of an update that misses in a full set, which covers
--- every epoch period and age limit. Arrival 0 is none, the others are listed
--- in event_of.
+-- Ages are not kept. old is the way that a sweep evicts at F2, or none, and
+-- oldest the victim of an update that misses in a full set. Any one valid way
+-- is the lowest aged way under some ages, so this covers every epoch period
+-- and age limit. Arrival 0 is none, the others are listed in event_of.
 ruleset arrival: event_index_t; old: way_mask_t; oldest: way_t; pop: boolean do
 rule "cycle"
   (arrival = 0 | (fifo_count < IN_DEPTH & drain = DRAIN_IDLE & burst < BURST))
   & (!pop | evict_count > 0)
-  & (old = 0 | (stage2.valid & stage2.kind = SWEEP))
+  & (old = 0 | (stage2.valid & stage2.kind = SWEEP & ways_in(old) = 1))
   & (oldest = 0 | (stage2.valid & stage2.kind = UPDATE))
 ==>
 var
