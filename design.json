@@ -64,7 +64,7 @@
       "+test=random +seed=1",
       "+test=ready_after_valid,log_bursts +seed=2",
       "+test=collide",
-      "+test=long_run,gap_groups,run_chain,run_idle",
+      "+test=long_run,gap_groups,run_chain,run_idle,sweep_stall",
       "+test=ring_full",
       "+test=drain,drain_reset,bank_stall,drain_full_ring",
       "+test=core_reset,core_reset_cons",

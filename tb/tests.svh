@@ -23,7 +23,7 @@
       limit_us = 150.0;
     else if (test == "window_edge")
       limit_us = 30.0;
-    else if (test == "ring_reprogram" || test == "gap_groups" || test == "drain_reset")
+    else if (test == "ring_reprogram" || test == "gap_groups" || test == "drain_reset" || test == "sweep_stall")
       limit_us = 60.0;
     else
       limit_us = 100.0;
@@ -1741,6 +1741,117 @@
     $display("%0d group records among %0d records", group_records, records_logged);
     if (group_records != longint'(2 * GAP_GROUPS * GAP_ROUNDS))
       fail($sformatf("%0d group records for %0d groups with gaps", group_records, 2 * GAP_GROUPS * GAP_ROUNDS));
+    check_counters(1'b0);
+  endtask
+
+  // +test=sweep_stall
+  // The age phase cycles through 64 groups a port, more than a coalescer half holds, so every record misses the
+  // coalescer and hits in the filter, and the sweep gets no slot while sets 64 to 127 age. In the window after it
+  // every k-th record hits in the coalescer and leaves the bank an idle slot, in which the sweep meets aged ways.
+  localparam int STALL_ROUNDS = 8;
+  localparam int STALL_SPACING [STALL_ROUNDS] = '{2, 4, 8, 16, 18, 20, 24, 64};
+  localparam int STALL_AGE_RECORDS = 3300;
+  localparam int STALL_WINDOW = 256;
+  localparam int STALL_FILL_WAYS = 4;
+
+  int stall_first_record [STALL_ROUNDS];
+  longint stall_window_records [STALL_ROUNDS];
+  bit stall_monitor_done;
+
+  function automatic logic [36:0] stall_fill_group(int way, int set, bit bank);
+    return group_with_hash(37'h0_0004_0000 + 37'(way << 8), {7'(set), bank});
+  endfunction
+
+  // windows of each port from its first record of the round's new groups, sampled at the falling edge
+  task automatic stall_monitor();
+    longint window_end [2];
+    int round [2];
+
+    for (int stream = 0; stream < 2; stream++) begin
+      window_end[stream] = -1;
+      round[stream] = 0;
+    end
+    while (round[0] < STALL_ROUNDS || round[1] < STALL_ROUNDS) begin
+      @(negedge clk);
+      for (int stream = 0; stream < 2; stream++) begin
+        if (round[stream] < STALL_ROUNDS && window_end[stream] < 0 &&
+            records_accepted[stream] > longint'(stall_first_record[round[stream]]))
+          window_end[stream] = cycle + STALL_WINDOW - 1;
+        if (window_end[stream] >= 0 && cycle == window_end[stream]) begin
+          stall_window_records[round[stream]] += records_accepted[stream]
+                                                 - longint'(stall_first_record[round[stream]]);
+          window_end[stream] = -1;
+          round[stream]++;
+        end
+      end
+    end
+    stall_monitor_done = 1'b1;
+  endtask
+
+  task automatic test_sweep_stall();
+    logic [36:0] group;
+    bit reuse;
+    int opened;
+    int spacing;
+
+    default_config();
+    for (int i = 0; i < 4; i++)
+      config_win_enable[i] = 1'b0;
+    config_win_enable[0] = 1'b1;
+    config_win_base[0] = '0;
+    config_win_limit[0] = '1;
+    bring_up();
+    log_mode = LOG_ALWAYS;
+
+    // fill, with the groups of the age phase first so that none of them is still in the coalescer
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int way = 0; way < STALL_FILL_WAYS; way++) begin
+        for (int set = 0; set < 128; set++)
+          stream_queue[stream].push_back(line_write(12'd3, stall_fill_group(way, set, 1'(stream)), 0, 0));
+      end
+    end
+
+    opened = 0;
+    for (int round = 0; round < STALL_ROUNDS; round++) begin
+      spacing = STALL_SPACING[round];
+
+      // age
+      for (int stream = 0; stream < 2; stream++) begin
+        for (int i = 0; i < STALL_AGE_RECORDS; i++)
+          stream_queue[stream].push_back(line_write(12'd3, stall_fill_group(0, i % 64, 1'(stream)), (i / 64) % 8,
+                                                    i % 64));
+      end
+
+      // measure
+      stall_first_record[round] = stream_queue[0].size();
+      stall_window_records[round] = 0;
+      for (int i = 0; i < STALL_WINDOW; i++) begin
+        reuse = (i + 1) % spacing == 0;
+        if (!reuse)
+          opened++;
+        for (int stream = 0; stream < 2; stream++) begin
+          group = group_with_hash(37'h0_0100_0000 + 37'(opened << 8), {7'(opened % 128), 1'(stream)});
+          stream_queue[stream].push_back(line_write(12'd3, group, reuse ? 5 : 2, i % 64));
+        end
+      end
+    end
+
+    stall_monitor_done = 1'b0;
+    fork
+      stall_monitor();
+    join_none
+    wait_streams_empty(4 * stream_queue[0].size());
+    wait (stall_monitor_done);
+
+    for (int round = 0; round < STALL_ROUNDS; round++) begin
+      $display("sweep_stall k %0d: %0d records accepted in %0d cycles", STALL_SPACING[round],
+               stall_window_records[round], STALL_WINDOW);
+      if (stall_window_records[round] < longint'(2 * STALL_WINDOW))
+        fail($sformatf("%0d records accepted in the %0d-cycle window with one idle filter slot in %0d, below %0d",
+                       stall_window_records[round], STALL_WINDOW, STALL_SPACING[round], 2 * STALL_WINDOW));
+    end
+
+    drain();
     check_counters(1'b0);
   endtask
 

@@ -206,6 +206,8 @@ module yawl_dlog_tb;
       test_core_reset_cons();
     else if (test == "gap_groups")
       test_gap_groups();
+    else if (test == "sweep_stall")
+      test_sweep_stall();
     else if (test == "window_edge")
       test_window_edge();
     else if (test == "drain_reset")
