@@ -85,8 +85,9 @@ a result is given only where that run has been made.
        only its victim, which is an aged way whenever the set holds one, and
        a sweep visit evicts the lowest aged way of its set. The workload
        includes traffic with no reuse.
-     - bench run test=workload
-     - pass, 2,000 records per 1,000 cycles
+     - bench runs test=workload and test=sweep_stall
+     - pass, 2,000 records per 1,000 cycles, and 512 records in every
+       256-cycle window with idle slots among aged sets
    * - R8
      - moderate
      - A controller that raises ``log_ready`` only after ``log_valid`` never

@@ -605,6 +605,17 @@ the filter by aging in a round after the first. The figure is taken over the
 coherent port, and the run fails below 2,000. With the RTL of commit c41c901
 it measured 2,000, with 1,024 records in every window.
 
+Idle filter slots amid full-rate traffic are measured by the run
+``+test=sweep_stall``, with the same timing registers, window and streams. It
+fills four groups in every set of both banks, and then runs eight rounds. A
+round first sends 3,300 records a port to one group in each of sets 0 to 63,
+which miss the coalescer and hit in the filter, so that sets 64 to 127 age
+with the sweep held off. It then opens a new group with each record for 256
+cycles, except that every k-th record is another page of the group just
+opened and leaves the bank an idle slot, with k = 2, 4, 8, 16, 18, 20, 24 and
+64 in turn. The run fails when a window accepts fewer than 512 records. With
+the RTL of commit 57dc5c4 it accepted 512 in every window.
+
 Without reuse every stage behind the coalescer carries one group a bank a
 cycle. Each coalescer half looks up one event a cycle, each filter bank issues
 one operation a cycle with the sweep in idle slots only, the run builder takes
@@ -976,6 +987,12 @@ records per 1,000 cycles, because an update that evicted every aged way of its
 set filled the eviction FIFO. An update now evicts its victim only (Filter
 banks). The ports and the outline did not change.
 
+A third change followed, at commit 57dc5c4, for a failing test: in the bench
+run sweep_stall the windows with one idle filter slot in 20 and in 24
+accepted 510 of 512 records, because a sweep visit that evicted four aged
+ways held the next updates for credits. A sweep visit now evicts the lowest
+aged way of its set (Filter banks). The ports and the outline did not change.
+
 Results
 =======
 
@@ -1021,8 +1038,9 @@ typical view are estimates.
    * - throughput (``bench_records_per_kcycle``, and
        ``bench_gap_records_per_kcycle`` with groups with gaps)
      - at least 2,000 each
-     - 2,000, and 2,000 with groups with gaps
-     - bench runs test=workload and test=gap_groups
+     - 2,000, and 2,000 with groups with gaps; 512 records in every window
+       of test=sweep_stall
+     - bench runs test=workload, test=gap_groups and test=sweep_stall
    * - utilization at the floorplan stage
      - 52%
      - 51.96%

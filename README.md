@@ -12,7 +12,7 @@ instantiates it twice.
 
 The RTL was frozen at commit 1a2ee57, with the outline of run second-pass: a die
 of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
-24,547 um2, at 51.96% utilization. Two changes followed, each with a reason
+24,547 um2, at 51.96% utilization. Three changes followed, each with a reason
 from sign-off or the bench, and the outline did not change:
 
 - commit 855dce0: `log_ready` and the record ports no longer reach a clock-gate
@@ -20,7 +20,11 @@ from sign-off or the bench, and the outline did not change:
 - commit c41c901: a filter-bank update evicts only its victim, so that two
   records a cycle hold once filter ways age (specification, Filter banks). The
   same commit leaves `scan_en` free in the shift mode, so that sign-off times
-  its paths.
+  its paths;
+- commit 57dc5c4: a sweep visit evicts the lowest aged way of its set, so that
+  idle filter slots amid full-rate traffic cost no records (specification,
+  Filter banks). The same commit times the hold of `scan_en` into the
+  registers of `ring_clk`.
 
 ## Status
 
@@ -158,6 +162,7 @@ bound of sign-off's check `size`, which allows up to 1.5 times that setting.
 |---|---|---|---|
 | throughput, two streams on two banks | >= 2000 records per 1000 cycles | 2000 | bench run test=workload (`bench_records_per_kcycle`) |
 | the same with groups with gaps, timing registers at reset values | >= 2000 records per 1000 cycles | 2000 (1,854 before commit c41c901) | bench run test=gap_groups (`bench_gap_records_per_kcycle`) |
+| idle filter slots among aged sets, timing registers at reset values | 512 records in every 256-cycle window | 512 in each of 8 windows (510 in two before commit 57dc5c4) | bench run test=sweep_stall |
 
 The bench (twelve runs with the chained directed tests, one of them the drain
 on a full ring with a host that reads `CNT_LINES`), coverage (100% of 893
