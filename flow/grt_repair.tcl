@@ -10,6 +10,10 @@ repair_timing_helper
 repair_design_helper
 detailed_placement
 global_route -end_incremental
+
+# whole route
+# The incremental routes may leave overflow. The whole route clears it or stops the stage.
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt -verbose
 estimate_parasitics -global_routing
 
 # supply pins of the new cells
