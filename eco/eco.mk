@@ -77,7 +77,16 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules \
   DONT_USE_CELLS="$(FLOW_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt 2>/dev/null)"
 
-ECO_STAGES = ECO_FLOW_DIR=$(CURDIR)/flow ECO_DIR=$(CURDIR)/eco ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
+# Repair buffers the nets whose pins come within 10% of a slew or capacitance limit on the extracted
+# wires, and a buffer must clear 20% on the estimate of its new wires, which is optimistic on long
+# nets: the ECO of run ninth-pass had no miss on it after its second repair and 30 pins up to
+# 367.9 ps against 320 ps on the wires routed after that.
+ECO_SLEW_FIND_MARGIN_PCT ?= 10
+ECO_SLEW_FIX_MARGIN_PCT ?= 20
+ECO_SLEW_NEAR_UM ?= 10
+
+ECO_STAGES = ECO_SLEW_FIND_MARGIN_PCT=$(ECO_SLEW_FIND_MARGIN_PCT) ECO_SLEW_FIX_MARGIN_PCT=$(ECO_SLEW_FIX_MARGIN_PCT) \
+  ECO_SLEW_NEAR_UM=$(ECO_SLEW_NEAR_UM) ECO_FLOW_DIR=$(CURDIR)/flow ECO_DIR=$(CURDIR)/eco ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
   ECO_BANNED=$(CURDIR)/$(ECO_KIT)/banned_cells.txt ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
   ECO_SWAP_ODB=$(ECO_RESULTS)/eco_1_swap.odb ECO_SWAP_LIST=$(ECO_RESULTS)/eco_1_swap.txt \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
@@ -107,7 +116,7 @@ $(ECO_RESULTS)/eco_1_swap.odb: $(ECO_RESULTS)/eco_0_start.spef eco/swap.tcl
 	$(ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/eco/swap.tcl RUN_LOG_NAME_STEM=eco_1_swap $(ECO_STAGES)
 
 # slew, capacitance, setup and hold at SS and FF under the new capacitance
-$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb eco/repair.tcl
+$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb eco/repair.tcl eco/slew_buffers.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_2_repair $(ECO_STAGES)
 
 # legalization of changed cells, incremental global and detailed route, fill
@@ -119,7 +128,7 @@ $(ECO_RESULTS)/eco_4_route.spef: $(ECO_RESULTS)/eco_3_route.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_4_extract \
 	  ECO_ODB=$< ECO_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$@
 
-$(ECO_RESULTS)/eco_4_repair.odb: $(ECO_RESULTS)/eco_4_route.spef eco/repair.tcl eco/clock_spef.py
+$(ECO_RESULTS)/eco_4_repair.odb: $(ECO_RESULTS)/eco_4_route.spef eco/repair.tcl eco/slew_buffers.tcl eco/clock_spef.py
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_4_repair $(ECO_STAGES) \
 	  ECO_SWAP_ODB=$(ECO_RESULTS)/eco_3_route.odb ECO_SPEF=$< ECO_CLOCK_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
 	  ECO_REPAIR_ODB=$@

@@ -60,6 +60,8 @@ report_state before
 repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN)
 report_state design
+source $::env(ECO_DIR)/slew_buffers.tcl
+report_state slew
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup,buffer" \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 report_state setup
