@@ -78,21 +78,24 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt 2>/dev/null)"
 
 # Repair buffers the nets whose pins come within 10% of a slew or capacitance limit on the extracted
-# wires, and a buffer must clear 20% on the estimate of its new wires, which is optimistic on long
-# nets: the ECO of run ninth-pass had no miss on it after its second repair and 30 pins up to
-# 367.9 ps against 320 ps on the wires routed after that.
+# wires, or within 30% on the estimate where repair_design changed the driver or loads, and a buffer
+# must clear 30% on the estimate of its new wires. The estimate is optimistic on long nets: the ECO
+# of run ninth-pass had no miss on it after its second repair and 30 pins up to 367.9 ps against
+# 320 ps on the wires routed after that.
 ECO_SLEW_FIND_MARGIN_PCT ?= 10
-ECO_SLEW_FIX_MARGIN_PCT ?= 20
+ECO_SLEW_NEW_MARGIN_PCT ?= 30
+ECO_SLEW_FIX_MARGIN_PCT ?= 30
 ECO_SLEW_NEAR_UM ?= 10
 
-ECO_STAGES = ECO_SLEW_FIND_MARGIN_PCT=$(ECO_SLEW_FIND_MARGIN_PCT) ECO_SLEW_FIX_MARGIN_PCT=$(ECO_SLEW_FIX_MARGIN_PCT) \
+ECO_STAGES = ECO_SLEW_FIND_MARGIN_PCT=$(ECO_SLEW_FIND_MARGIN_PCT) ECO_SLEW_NEW_MARGIN_PCT=$(ECO_SLEW_NEW_MARGIN_PCT) \
+  ECO_SLEW_FIX_MARGIN_PCT=$(ECO_SLEW_FIX_MARGIN_PCT) \
   ECO_SLEW_NEAR_UM=$(ECO_SLEW_NEAR_UM) ECO_FLOW_DIR=$(CURDIR)/flow ECO_DIR=$(CURDIR)/eco ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
   ECO_BANNED=$(CURDIR)/$(ECO_KIT)/banned_cells.txt ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
   ECO_SWAP_ODB=$(ECO_RESULTS)/eco_1_swap.odb ECO_SWAP_LIST=$(ECO_RESULTS)/eco_1_swap.txt \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
   ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
 
-.PHONY: eco eco-swap eco-repair eco-route eco-post eco-drc eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
+.PHONY: eco eco-swap eco-repair eco-route eco-post eco-drc eco-slew eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
 
 # Each stage starts from the database of the stage before it, so make runs again only the stages
 # after a changed script or database.
@@ -101,10 +104,11 @@ eco-swap: $(ECO_RESULTS)/eco_1_swap.odb
 eco-repair: $(ECO_RESULTS)/eco_2_repair.odb
 eco-route: $(ECO_RESULTS)/eco_3_route.odb
 eco-post: $(ECO_RESULTS)/eco_6_vt.odb
+eco-slew: $(ECO_RESULTS)/eco_8_vt.odb
 eco-drc: $(ECO_RESULTS)/eco_5_drc.txt
 eco-finish: $(ECO_RESULTS)/6_final.gds
 
-ECO_ROUTED := $(if $(filter 1,$(ECO_POST)),$(ECO_RESULTS)/eco_6_vt.odb,$(ECO_RESULTS)/eco_3_route.odb)
+ECO_ROUTED := $(if $(filter 1,$(ECO_POST)),$(ECO_RESULTS)/eco_8_vt.odb,$(ECO_RESULTS)/eco_3_route.odb)
 
 # frozen wires, extracted with the updated rules
 $(ECO_RESULTS)/eco_0_start.spef: $(ECO_FROZEN)/6_final.odb $(ECO_KIT)/banned_cells.txt
@@ -158,6 +162,34 @@ $(ECO_RESULTS)/eco_6_route.spef: $(ECO_RESULTS)/eco_5_drc.odb $(ECO_RESULTS)/eco
 $(ECO_RESULTS)/eco_6_vt.odb: $(ECO_RESULTS)/eco_6_route.spef eco/vt_fix.tcl
 	$(ECO_ORFS) run CORNERS="slow fast" RUN_SCRIPT=$(CURDIR)/eco/vt_fix.tcl RUN_LOG_NAME_STEM=eco_6_vt $(ECO_STAGES) \
 	  ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_5_drc.odb ECO_SPEF=$< ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_ODB=$@
+
+# slew and capacitance misses on the extraction of the threshold-voltage pass, mended as in the
+# repairs, and then the third route of the whole design on its guides, the router's checker, an
+# extraction and the threshold-voltage pass again. With no change the pass's database goes through.
+# In a rerun of run ninth-pass's ECO with the slew step in its repairs, the second route took a
+# BUFx24 that the second repair had added on scan_en to 350.6 ps at 90 loads, which that repair's
+# estimate had put more than 30% under the limit.
+$(ECO_RESULTS)/eco_7_repair.odb: $(ECO_RESULTS)/eco_6_vt.odb eco/repair.tcl eco/slew_buffers.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_7_repair $(ECO_STAGES) \
+	  ECO_SWAP_ODB=$< ECO_SPEF=$(ECO_RESULTS)/eco_6_route.spef ECO_SLEW_ONLY=1 ECO_REPAIR_ODB=$@
+
+$(ECO_RESULTS)/eco_8_vt.odb: $(ECO_RESULTS)/eco_7_repair.odb eco/route.tcl eco/drc_fix.tcl eco/vt_fix.tcl flow/incremental_route.tcl
+	if grep -q -x "changes 0" $(ECO_RESULTS)/eco_7_repair.txt; then \
+	  cp $(ECO_RESULTS)/eco_6_vt.odb $@; \
+	else \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_7_route $(ECO_STAGES) \
+	    ECO_START_ODB=$(ECO_RESULTS)/eco_6_vt.odb ECO_REPAIR_ODB=$< ECO_ROUTE_SCOPE=all \
+	    ECO_CLOCK_GUIDES=$(ECO_FROZEN)/6_final.odb ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_7_route.odb && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=eco_7_drc $(ECO_STAGES) \
+	    ECO_DRC_START=$(ECO_RESULTS)/eco_7_route.odb ECO_DRC_ODB=$(ECO_RESULTS)/eco_7_drc.odb && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=eco_7_drc_check $(ECO_STAGES) \
+	    ECO_DRC_START=$(ECO_RESULTS)/eco_7_drc.odb ECO_DRC_REPORT=$(ECO_RESULTS)/eco_7_drc.txt && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_8_extract \
+	    ECO_ODB=$(ECO_RESULTS)/eco_7_drc.odb ECO_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$(ECO_RESULTS)/eco_8_route.spef && \
+	  $(ECO_ORFS) run CORNERS="slow fast" RUN_SCRIPT=$(CURDIR)/eco/vt_fix.tcl RUN_LOG_NAME_STEM=eco_8_vt $(ECO_STAGES) \
+	    ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_7_drc.odb ECO_SPEF=$(ECO_RESULTS)/eco_8_route.spef \
+	    ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_ODB=$@; \
+	fi
 
 # final views as the frozen flow writes them, SPEF with the updated rules, GDS bounded by the L
 $(ECO_RESULTS)/6_final.gds: $(ECO_ROUTED) scripts/gds_boundary.py

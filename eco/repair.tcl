@@ -57,6 +57,21 @@ report_state before
 # slew and capacitance, then setup by threshold voltage, size and buffers, then hold
 # The wire length limit splits the long nets whose far loads miss the slew limit on the extracted
 # wires while the resizer's own estimate, which allows 165 um, still passes them.
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+# With ECO_SLEW_ONLY the session mends only the slew and capacitance misses of a routed ECO, by the
+# step below, and counts the cells that it changed.
+if {[info exists ::env(ECO_SLEW_ONLY)]} {
+  source $::env(ECO_DIR)/slew_buffers.tcl
+  report_state slew
+  set stream [open [file rootname $::env(ECO_REPAIR_ODB)].txt w]
+  puts $stream "changes [expr {$slew_count + $slew_resized}]"
+  close $stream
+  orfs_write_db $::env(ECO_REPAIR_ODB)
+  exit
+}
 repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN)
 report_state design

@@ -5,10 +5,29 @@
 # the 320 ps limit after the next route. Here each net with a pin within ECO_SLEW_FIND_MARGIN_PCT of
 # its slew or capacitance limit on the extraction gets a stronger driver of the same function or a
 # buffer ahead of its far tight loads, which must clear ECO_SLEW_FIX_MARGIN_PCT on the estimate.
+# The nets of cells that repair_design added or resized have only the estimate, and are held to
+# the wider ECO_SLEW_NEW_MARGIN_PCT.
 
 set slew_find_margin [expr {$::env(ECO_SLEW_FIND_MARGIN_PCT) / 100.0}]
+set slew_new_margin [expr {$::env(ECO_SLEW_NEW_MARGIN_PCT) / 100.0}]
 set slew_fix_margin [expr {$::env(ECO_SLEW_FIX_MARGIN_PCT) / 100.0}]
 set slew_block [ord::get_db_block]
+
+# nets of the cells that repair_design added or resized
+set slew_estimated [dict create]
+foreach inst [$slew_block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set slew_estimated [$net getName] 1
+    }
+  }
+}
+puts "eco slew: [dict size $slew_estimated] nets of added or resized cells"
 
 # pins whose slew or capacitance slack is under the margin, as a fraction of their limit
 # The report lists pins by slack, so it is read again at four times the length while its last pin
@@ -124,11 +143,14 @@ proc slew_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# nets within the margin on the extraction
+# nets within the margin on the extraction, or within the wider one on the estimate
 set slew_nets [dict create]
-foreach entry [slew_tight_pins $slew_find_margin] {
+foreach entry [slew_tight_pins [expr {max($slew_find_margin, $slew_new_margin)}]] {
   lassign $entry name fraction check
   set net [slew_db_net $name]
+  if {$fraction >= $slew_find_margin && ![dict exists $slew_estimated [$net getName]]} {
+    continue
+  }
   if {[$net getSigType] eq "CLOCK"} {
     puts "eco slew: clock net [$net getName] at $name is within the margin and left to the clock repair"
     continue
@@ -137,7 +159,7 @@ foreach entry [slew_tight_pins $slew_find_margin] {
   puts [format "eco slew: %s %s on net %s, slack %.1f%% of the limit" $check $name [$net getName] \
     [expr {$fraction * 100}]]
 }
-puts "eco slew: [dict size $slew_nets] nets within [expr {$slew_find_margin * 100}]% of a slew or capacitance limit"
+puts "eco slew: [dict size $slew_nets] nets within the margins of a slew or capacitance limit"
 
 # A driver whose own pin is tight is overloaded, so a stronger cell of the same function is tried
 # first, and then a buffer beside the driver that takes the far tight loads. Where only far loads
@@ -146,6 +168,7 @@ set slew_near [ord::microns_to_dbu $::env(ECO_SLEW_NEAR_UM)]
 set slew_smallest [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set slew_buffers [linsert [slew_same_function $slew_smallest] 0 $slew_smallest]
 set slew_count 0
+set slew_resized 0
 set slew_left 0
 dict for {name net} $slew_nets {
   set driver [slew_driver $net]
@@ -165,6 +188,7 @@ dict for {name net} $slew_nets {
       $inst swapMaster $master
       if {[slew_headroom [list $net]] >= $slew_fix_margin} {
         puts "eco slew: net $name, driver [$inst getName] [$old getName] -> [$master getName]"
+        incr slew_resized
         set mended 1
         break
       }
@@ -242,4 +266,4 @@ dict for {name net} $slew_nets {
     incr slew_left
   }
 }
-puts "eco slew: $slew_count buffers, $slew_left nets short of the margin"
+puts "eco slew: $slew_count buffers, $slew_resized drivers resized, $slew_left nets short of the margin"
