@@ -238,9 +238,10 @@ dict for {name net} $slew_nets {
   }
   incr slew_count
   set location [lmap value [lindex $places 0] {expr {double($value) / [$slew_block getDbUnitsPerMicron]}}]
+  set prefix [file tail [file rootname $::env(ECO_REPAIR_ODB)]]_slew_$slew_count
   insert_buffer -buffer_cell [$slew_smallest getName] -load_pins $far -location $location \
-    -buffer_name eco_slew_${slew_count}_buf -net_name eco_slew_${slew_count}_net
-  set found [get_cells -quiet eco_slew_${slew_count}_buf*]
+    -buffer_name ${prefix}_buf -net_name ${prefix}_net
+  set found [get_cells -quiet ${prefix}_buf*]
   if {[llength $found] != 1} {
     error "eco slew: no single buffer after insert_buffer on net $name"
   }
