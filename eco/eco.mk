@@ -120,7 +120,7 @@ $(ECO_RESULTS)/eco_1_swap.odb: $(ECO_RESULTS)/eco_0_start.spef eco/swap.tcl
 	$(ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/eco/swap.tcl RUN_LOG_NAME_STEM=eco_1_swap $(ECO_STAGES)
 
 # slew, capacitance, setup and hold at SS and FF under the new capacitance
-$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb eco/repair.tcl eco/slew_buffers.tcl
+$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb eco/repair.tcl flow/slew_buffers.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_2_repair $(ECO_STAGES)
 
 # legalization of changed cells, incremental global and detailed route, fill
@@ -132,7 +132,7 @@ $(ECO_RESULTS)/eco_4_route.spef: $(ECO_RESULTS)/eco_3_route.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_4_extract \
 	  ECO_ODB=$< ECO_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$@
 
-$(ECO_RESULTS)/eco_4_repair.odb: $(ECO_RESULTS)/eco_4_route.spef eco/repair.tcl eco/slew_buffers.tcl eco/clock_spef.py
+$(ECO_RESULTS)/eco_4_repair.odb: $(ECO_RESULTS)/eco_4_route.spef eco/repair.tcl flow/slew_buffers.tcl eco/clock_spef.py
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_4_repair $(ECO_STAGES) \
 	  ECO_SWAP_ODB=$(ECO_RESULTS)/eco_3_route.odb ECO_SPEF=$< ECO_CLOCK_SPEF=$(ECO_RESULTS)/eco_0_start.spef \
 	  ECO_REPAIR_ODB=$@
@@ -169,7 +169,7 @@ $(ECO_RESULTS)/eco_6_vt.odb: $(ECO_RESULTS)/eco_6_route.spef eco/vt_fix.tcl
 # In a rerun of run ninth-pass's ECO with the slew step in its repairs, the second route took a
 # BUFx24 that the second repair had added on scan_en to 350.6 ps at 90 loads, which that repair's
 # estimate had put more than 30% under the limit.
-$(ECO_RESULTS)/eco_7_repair.odb: $(ECO_RESULTS)/eco_6_vt.odb eco/repair.tcl eco/slew_buffers.tcl
+$(ECO_RESULTS)/eco_7_repair.odb: $(ECO_RESULTS)/eco_6_vt.odb eco/repair.tcl flow/slew_buffers.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_7_repair $(ECO_STAGES) \
 	  ECO_SWAP_ODB=$< ECO_SPEF=$(ECO_RESULTS)/eco_6_route.spef ECO_SLEW_ONLY=1 ECO_REPAIR_ODB=$@
 

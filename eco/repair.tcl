@@ -61,10 +61,20 @@ set masters_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# nets near their slew and capacitance limits on the extracted wires
+set slew_find_pct $::env(ECO_SLEW_FIND_MARGIN_PCT)
+set slew_new_pct $::env(ECO_SLEW_NEW_MARGIN_PCT)
+set slew_fix_pct $::env(ECO_SLEW_FIX_MARGIN_PCT)
+set slew_near_um $::env(ECO_SLEW_NEAR_UM)
+set stream [open $::env(ECO_BANNED)]
+set slew_banned [split [string trim [read $stream]]]
+close $stream
+set slew_prefix [file tail [file rootname $::env(ECO_REPAIR_ODB)]]_slew
+
 # With ECO_SLEW_ONLY the session mends only the slew and capacitance misses of a routed ECO, by the
 # step below, and counts the cells that it changed.
 if {[info exists ::env(ECO_SLEW_ONLY)]} {
-  source $::env(ECO_DIR)/slew_buffers.tcl
+  source $::env(ECO_FLOW_DIR)/slew_buffers.tcl
   report_state slew
   set stream [open [file rootname $::env(ECO_REPAIR_ODB)].txt w]
   puts $stream "changes [expr {$slew_count + $slew_resized}]"
@@ -75,7 +85,7 @@ if {[info exists ::env(ECO_SLEW_ONLY)]} {
 repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN)
 report_state design
-source $::env(ECO_DIR)/slew_buffers.tcl
+source $::env(ECO_FLOW_DIR)/slew_buffers.tcl
 report_state slew
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup,buffer" \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

@@ -83,8 +83,24 @@ report_state trim
 # data slew by size and buffers
 # Route repair swaps a driver over sign-off's 320 ps to SLVT only, which keeps its outline. In run
 # eighth-pass an INVxp67_SL on a 15 um wire kept 341 ps at SS, and only a larger cell mends that.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)
 puts "$prefix: [sta::max_slew_violation_count] pins over the slew limit after repair"
+
+# nets that repair_design left near their limits on the extracted wires
+# In run tenth-pass it left 35 pins over the limit, among them an OAI221xp5 that drove a long wire
+# at 505 ps at SS, and sign-off failed slew at 10 pins.
+set slew_find_pct $::env(ROUTE_ECO_SLEW_FIND_PCT)
+set slew_new_pct $::env(ROUTE_ECO_SLEW_NEW_PCT)
+set slew_fix_pct $::env(ROUTE_ECO_SLEW_FIX_PCT)
+set slew_near_um $::env(ROUTE_ECO_SLEW_NEAR_UM)
+set slew_banned {}
+set slew_prefix route_eco_slew
+source [file join [file dirname [file normalize [info script]]] slew_buffers.tcl]
+puts "$prefix: [sta::max_slew_violation_count] pins over the slew limit after the buffers"
 report_state slew
 
 # setup at SS by size and buffers, then hold at every corner without new setup misses

@@ -1,16 +1,17 @@
-# Sourced by eco/repair.tcl after repair_design, with the extraction of the routed wires loaded.
+# Sourced after repair_design, with the extraction of the routed wires loaded. The caller sets
+# slew_find_pct, slew_new_pct, slew_fix_pct, slew_near_um, slew_banned (cell names), slew_prefix
+# (new instance names) and masters_before (instance name to master before repair_design).
 # repair_design buffers by its own estimate of the wires, which passed nets that the extraction
 # failed: in the ECO of run ninth-pass a scan flop (SDFHx1, which may not be resized) drove 30 um to
 # loads at 358.5 ps, and a BUFx5 drove its far loads at up to 317 ps, both left alone, and both over
-# the 320 ps limit after the next route. Here each net with a pin within ECO_SLEW_FIND_MARGIN_PCT of
-# its slew or capacitance limit on the extraction gets a stronger driver of the same function or a
-# buffer ahead of its far tight loads, which must clear ECO_SLEW_FIX_MARGIN_PCT on the estimate.
-# The nets of cells that repair_design added or resized have only the estimate, and are held to
-# the wider ECO_SLEW_NEW_MARGIN_PCT.
+# the 320 ps limit after the next route. Here each net with a pin within slew_find_pct of its slew
+# or capacitance limit on the extraction gets a stronger driver of the same function or a buffer
+# ahead of its far tight loads, which must clear slew_fix_pct on the estimate. The nets of cells
+# that repair_design added or resized have only the estimate, and are held to slew_new_pct.
 
-set slew_find_margin [expr {$::env(ECO_SLEW_FIND_MARGIN_PCT) / 100.0}]
-set slew_new_margin [expr {$::env(ECO_SLEW_NEW_MARGIN_PCT) / 100.0}]
-set slew_fix_margin [expr {$::env(ECO_SLEW_FIX_MARGIN_PCT) / 100.0}]
+set slew_find_margin [expr {$slew_find_pct / 100.0}]
+set slew_new_margin [expr {$slew_new_pct / 100.0}]
+set slew_fix_margin [expr {$slew_fix_pct / 100.0}]
 set slew_block [ord::get_db_block]
 
 # nets of the cells that repair_design added or resized
@@ -97,15 +98,8 @@ proc slew_headroom {nets} {
   return $least
 }
 
-set slew_banned [dict create]
-set stream [open $::env(ECO_BANNED)]
-foreach name [split [string trim [read $stream]]] {
-  dict set slew_banned $name 1
-}
-close $stream
-
 proc slew_permitted {name} {
-  if {[dict exists $::slew_banned $name]} {
+  if {$name in $::slew_banned} {
     return 0
   }
   foreach pattern $::env(DONT_USE_CELLS) {
@@ -164,7 +158,7 @@ puts "eco slew: [dict size $slew_nets] nets within the margins of a slew or capa
 # A driver whose own pin is tight is overloaded, so a stronger cell of the same function is tried
 # first, and then a buffer beside the driver that takes the far tight loads. Where only far loads
 # are tight the wire is at fault, and the buffer goes at the centre of those loads first.
-set slew_near [ord::microns_to_dbu $::env(ECO_SLEW_NEAR_UM)]
+set slew_near [ord::microns_to_dbu $slew_near_um]
 set slew_smallest [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set slew_buffers [linsert [slew_same_function $slew_smallest] 0 $slew_smallest]
 set slew_count 0
@@ -238,7 +232,7 @@ dict for {name net} $slew_nets {
   }
   incr slew_count
   set location [lmap value [lindex $places 0] {expr {double($value) / [$slew_block getDbUnitsPerMicron]}}]
-  set prefix [file tail [file rootname $::env(ECO_REPAIR_ODB)]]_slew_$slew_count
+  set prefix ${slew_prefix}_$slew_count
   insert_buffer -buffer_cell [$slew_smallest getName] -load_pins $far -location $location \
     -buffer_name ${prefix}_buf -net_name ${prefix}_net
   set found [get_cells -quiet ${prefix}_buf*]
