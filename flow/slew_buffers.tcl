@@ -232,10 +232,10 @@ dict for {name net} $slew_nets {
   }
   incr slew_count
   set location [lmap value [lindex $places 0] {expr {double($value) / [$slew_block getDbUnitsPerMicron]}}]
-  set prefix ${slew_prefix}_$slew_count
+  set slew_name ${slew_prefix}_$slew_count
   insert_buffer -buffer_cell [$slew_smallest getName] -load_pins $far -location $location \
-    -buffer_name ${prefix}_buf -net_name ${prefix}_net
-  set found [get_cells -quiet ${prefix}_buf*]
+    -buffer_name ${slew_name}_buf -net_name ${slew_name}_net
+  set found [get_cells -quiet ${slew_name}_buf*]
   if {[llength $found] != 1} {
     error "eco slew: no single buffer after insert_buffer on net $name"
   }
