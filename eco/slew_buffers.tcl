@@ -13,6 +13,10 @@ set slew_new_margin [expr {$::env(ECO_SLEW_NEW_MARGIN_PCT) / 100.0}]
 set slew_fix_margin [expr {$::env(ECO_SLEW_FIX_MARGIN_PCT) / 100.0}]
 set slew_block [ord::get_db_block]
 
+# Sign-off's limit of 320 ps holds at ports too, which Liberty leaves without one. In a rerun of run
+# ninth-pass's ECO the step passed log_data[104] at 326.0 ps, since no limit applied there.
+set_max_transition [sta::time_sta_ui 320e-12] [current_design]
+
 # nets of the cells that repair_design added or resized
 set slew_estimated [dict create]
 foreach inst [$slew_block getInsts] {
