@@ -198,3 +198,13 @@ A dash means the run did not reach the stage that gives the figure.
      - none beyond a stock block's; router 1 marker after detailed route, 0 after the post-route stage
      - 8,467
      - ninth-pass.rst
+   * - tenth-pass
+     - 57dc5c4 to the clock tree, then d24899b from global route on the same build; ECO at 5bfa7b7 and 74cbae5
+     - whole sign-off on the GDS; ECO and its sign-off
+     - +13.3
+     - 0
+     - +5.2 at FF (+8.6 at SS)
+     - 0
+     - none beyond a stock block's; router 0 markers
+     - 8,460
+     - tenth-pass.rst

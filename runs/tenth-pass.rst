@@ -37,6 +37,9 @@ its whole route (606,823 um).
 Stages
 ------
 
+.. image:: tenth-pass-route.png
+   :alt: routed frozen design of run tenth-pass, units in colour
+
 .. list-table::
    :header-rows: 1
    :widths: 26 12 62

@@ -8,7 +8,7 @@ line, to a host ring. The block is one flat level, `yawl_dlog`, in ASAP7 at
 1.0 GHz, with ten SRAM macros and about 50,000 placed standard cells. The chip
 instantiates it twice.
 
-![routed frozen design of run ninth-pass, units in colour](runs/ninth-pass-route.png)
+![routed frozen design of run tenth-pass, units in colour](runs/tenth-pass-route.png)
 
 The RTL was frozen at commit 1a2ee57, with the outline of run second-pass: a die
 of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
@@ -28,44 +28,27 @@ from sign-off or the bench, and the outline did not change:
 
 ## Status
 
-The current RTL and constraints are laid out in run ninth-pass
-(`runs/ninth-pass.rst`), with the flow of commit 28c2869. `make signoff` from
-a clean checkout of commit 28c2869 on an empty build folder, at 8 threads,
-built that final database again and gave the same frozen sign-off: equal DEF,
-netlist and SPEF, a GDS that differs only in its date fields, and equal
-sign-off figures.
+The current RTL and constraints (commit 57dc5c4) are laid out in run
+tenth-pass (`runs/tenth-pass.rst`): `make signoff` on an empty build folder at
+8 threads, from a checkout of commit 57dc5c4 that was moved to commit d24899b
+after its first global route stopped on overflow, and to commit 74cbae5
+before its ECO's last stage. The moves changed no file that an earlier stage
+had read.
 
-The frozen design ended in `SIGNOFF OPEN yawl_dlog (not signed off): 27
-passed; open: goals`. Every check passes, among them slack (setup +13.7 ps
-at SS in `func`, +166.1 ps in `shift`; hold +7.5, +8.9 and +3.5 ps at SS, TT
-and FF), electrical (slew and port buffers), clocks, routing, DRC, LVS, IR
-drop (2.38%), the bench, coverage and mutants. The one open item is the power
-goal: 120.51 mW against 118 mW, of which the macros' Liberty views give
-107.73 mW (`signoff/pending`).
+The frozen design ended in `SIGNOFF FAIL yawl_dlog (not signed off): 26
+passed; failed: electrical; open: goals`. Slack passes in both modes at every
+corner (setup +13.3 ps at SS in `func` and +212.2 ps in `shift`; hold +8.6,
++8.6 and +5.2 ps at SS, TT and FF, with `scan_en`'s hold into the registers
+of `ring_clk` now timed), as do clocks, routing, DRC, LVS, IR drop (2.38%),
+the bench, coverage and mutants. Slew fails at 10 pins at SS (worst
+507.7 ps, behind an `OAI221xp5_ASAP7_75t_SL` on a long wire) and 48 at FF
+(332.7 ps): the post-route stage's `repair_design` left them. Commit 60a2cb5
+adds the ECO's slew step to that stage; on this run's database it buffered
+the worst nets (`runs/tenth-pass.rst`), but it has not run in a whole run.
+The power goal stays open at 120.55 mW against 118 mW, of which the macros'
+Liberty views give 107.73 mW. Both stand in `signoff/pending`.
 
-The kit-update ECO on that database ended in `SIGNOFF FAIL yawl_dlog-eco:
-26 passed; failed: slack, electrical; open: goals`, first and after the
-threshold-voltage pass below:
-
-- setup -23.6 ps at SS, `log_ready` to `ring_writer.log_data[3]`, 8
-  endpoints. The ECO's stages read the constraints before the parasitics, so
-  their port budgets counted from another register than sign-off's, and they
-  read this path at +6.0 ps. Commit f0d4892 reads them after the parasitics,
-  as the frozen flow does. Its threshold-voltage pass, run again with that
-  commit on the same routed ECO, swapped 20 cells to SLVT on these paths,
-  and sign-off then read -0.8 ps at one endpoint (`log_data[256]`): the
-  pass found no more cells that it may swap before its 3 ps margin. The
-  ECO's repairs, which run before its routes, have not run with the new
-  order.
-- slew up to 367.9 ps against 320 ps at 27 pins of two nets: a scan flop
-  (`filter_bank1.f3_old[121]`, whose SLVT flavour the kit update bans) over
-  a long wire to 4 loads, and a `BUFx5_ASAP7_75t_SL` driving 47 loads. The
-  ECO's repairs did not mend them, and a threshold-voltage swap cannot; they
-  need a larger driver or a buffer and a route of their nets. Not mended.
-
-Its own checks passed: no banned instance, 9.46% of cells changed (20%
-allowed), macros, pins, outline and grid equal to the frozen design's, SLVT
-share 10.48%. Both ECO misses and the power goal stand in `signoff/pending`.
+ECO_STATUS
 
 The current layout is therefore not signed off, and release 1.0 (below) stays
 the signed-off layout for chip integration. The hand-off views of the current
@@ -169,9 +152,8 @@ on a full ring with a host that reads `CNT_LINES`), coverage (100% of 893
 lines and 343 branches, two exclusions with reasons) and mutants (30 of 30,
 and 19 of 20 in control logic, survivor analysed in `runs/verification.rst`)
 pass under `signoff run --only lock,design,bench,coverage,mutants`, which CI
-runs, and passed in run ninth-pass's whole sign-off runs of the frozen design
-and the ECO. `make model` gives
-no error in either Murphi model (commit e715fec).
+runs, and passed in run tenth-pass's whole sign-off run of the frozen design. `make model` gives
+no error in either Murphi model (commit 49906ee).
 
 ## Contents
 
