@@ -177,5 +177,111 @@ output 505.2 ps at SS), which drives a long wire to two loads, and of
 ``_53454_`` (``AOI311xp33_ASAP7_75t_SL``, 378.4 ps). The post-route stage's
 ``repair_design`` left 35 pins over the limit on the router's extraction,
 and neither the swaps nor the reroute mended them. Commit 60a2cb5 runs the
-ECO's slew step in the post-route stage as well, after ``repair_design``
-(below); it is not part of this run.
+ECO's slew step in the post-route stage as well, after ``repair_design``.
+
+That stage was run again at commit 60a2cb5, at 4 threads in a scratch build
+folder that held a copy of this run's results up to the route repair, and
+followed by the final swap pass, the finish and ``signoff run --only
+slack,electrical`` on the result:
+
+- the slew step found 12 nets within its margins, among them ``_21431_``
+  (``_52147_``) and ``_22589_`` (``_53454_``), and put 10 buffers and 2
+  stronger drivers on them; the stage's own view then read 0 pins over the
+  limit, and it routed the design again to 0 markers;
+- the final swap pass read 0 pins over the limit and setup +10.8 ps at SS;
+- sign-off passed slew at every corner (worst 306.7 ps at SS) and slack
+  (setup +10.9 ps at SS, hold +7.3, +7.4 and +5.1 ps at SS, TT and FF).
+
+The other checks were not run on that database, and the ECO was not run from
+it. Commits 4b87277 and 74cbae5 change the step after that test: the buffer
+name variable, and sign-off's 320 ps limit set on the design so that the step
+also sees output ports.
+
+The ECO
+-------
+
+``make eco`` ran on this run's final database beside the frozen design's
+sign-off run, with the slew step of commit 22666d3 in both repairs and the
+slew stage after the threshold-voltage pass (checkout at 5bfa7b7, moved to
+74cbae5 before that stage):
+
+- the first repair read setup at -42.4 ps at SS and 70 pins over the slew
+  limit in its own view; ``repair_design`` left 55, and the slew step put 5
+  buffers and one stronger driver on 6 nets, after which none was left. The
+  repair ended at setup +10.2 ps at SS and hold +10.0 ps at FF;
+- the first route of the whole design ended at 0 markers after one round;
+- on that route's extraction the second repair read setup at -145.1 ps and
+  79 slew pins; the slew step put 16 buffers on 16 nets, and the repair ended
+  at setup +10.8 ps, hold +10.0 ps and 0 slew pins in its own view;
+- the second route ended at 0 markers after one round, and the router's
+  checker found 0 markers in both of its window grids;
+- the threshold-voltage pass read setup at -40.5 ps at SS, hold at +3.5 ps at
+  FF and no pin over the slew limit less 3 ps, and swapped 140 cells to SLVT,
+  which left setup at -22.4 ps;
+- the slew stage found one net within 10% of the limit (``net12417``, none
+  over it), buffered it and began the third route of the whole design.
+
+The third route was stopped by hand within its first minute. Its input, ``eco_6_vt.odb``, was copied to
+``eco_8_vt.odb`` by hand, as the stage does when it changes nothing, and the
+finish, the ECO's own checks, its hand-off views and its sign-off run ran on
+that database (``make`` with the earlier stages' files marked old). The ECO's
+database therefore lacks the one buffer of the slew stage.
+
+Own checks: no banned instance among 56,147 cells; 622 cells added and 4,487
+resized of 55,525 (9.20%, 20% allowed); outline, macros, pins and the M8 and
+M9 grid equal to the frozen design's; SLVT share 10.06%.
+
+``signoff run signoff/yawl_dlog_eco.toml -j 12 --record`` ended in
+``SIGNOFF FAIL yawl_dlog-eco (not signed off): 26 passed; failed: electrical;
+open: slack, goals``:
+
+::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*/*: nothing fails under the pending row yawl_dlog-eco:electrical:slew/*/*: remove the row
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/SS: -0.021487 ns (at least 0), log_ready to ring_writer.log_data[387]$_DFFE_PP_/D; 66 of 26800 endpoints miss, by 0.5454 ns in all
+   OPEN  goals        4 of 5 items passed
+           fail power_mw: 120.74 (at most 118)
+
+Slew passed at every corner in both modes (worst 291.2 ps at SS), so the
+electrical group failed only on the pending row of run ninth-pass's slew
+misses, which the checkout still held; the row is removed. Hold passed (+14.4,
++13.7 and +3.5 ps at SS, TT and FF), as did routing, DRC, LVS, IR drop
+(2.38%), clocks, the bench, gate simulation, mutants and the frozen group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run ninth-pass's ECO
+     - run tenth-pass's ECO
+   * - setup WNS at SS in ``func``
+     - -0.8 ps (after the pass of f0d4892)
+     - -21.5 ps, 66 endpoints
+   * - slew
+     - 27 pins, worst 367.9 ps
+     - pass, worst 291.2 ps
+   * - hold WNS at SS, TT and FF
+     - +12.8, +13.1, +5.4 ps
+     - +14.4, +13.7, +3.5 ps
+   * - cells changed, SLVT share
+     - 9.46%, 10.48%
+     - 9.20%, 10.06%
+   * - power on the workload at TT
+     - 120.71 mW
+     - 120.74 mW
+
+The setup miss lies on the paths from ``log_ready``, whose budget counts from
+the mean clock arrival. The second repair ended at +10.8 ps on its estimate of
+wires that the second route had yet to lay, and the route took the paths to
+-40.5 ps. The threshold-voltage pass, the only step after that route, brought
+them to -22.4 ps. Setup repair by size or buffers after the last route, with a
+route of its nets, is the next step; the slew stage's third route is where it
+can go.
+
+
+A first ``make eco`` after the checkout moved to 74cbae5 began to rebuild the
+ECO from its first repair, because that commit changed the slew step, a
+prerequisite of both repairs. It was stopped within a minute, before it
+wrote a file.

@@ -31,9 +31,9 @@ from sign-off or the bench, and the outline did not change:
 The current RTL and constraints (commit 57dc5c4) are laid out in run
 tenth-pass (`runs/tenth-pass.rst`): `make signoff` on an empty build folder at
 8 threads, from a checkout of commit 57dc5c4 that was moved to commit d24899b
-after its first global route stopped on overflow, and to commit 74cbae5
-before its ECO's last stage. The moves changed no file that an earlier stage
-had read.
+after its first global route stopped on overflow, to commit 5bfa7b7 before
+its ECO and to commit 74cbae5 before the ECO's last stage. The moves changed
+no file that an earlier stage had read.
 
 The frozen design ended in `SIGNOFF FAIL yawl_dlog (not signed off): 26
 passed; failed: electrical; open: goals`. Slack passes in both modes at every
@@ -48,7 +48,20 @@ the worst nets (`runs/tenth-pass.rst`), but it has not run in a whole run.
 The power goal stays open at 120.55 mW against 118 mW, of which the macros'
 Liberty views give 107.73 mW. Both stand in `signoff/pending`.
 
-ECO_STATUS
+The kit-update ECO on that database ended in `SIGNOFF FAIL yawl_dlog-eco (not
+signed off): 26 passed; failed: electrical; open: slack, goals`. Both repairs
+now buffer the nets near their slew limits on the extracted wires, and slew
+passes at every corner (worst 291.2 ps); the electrical group failed only on
+the stale pending row of the earlier ECO's slew misses, which is now removed.
+Setup misses by 21.5 ps at SS at 66 endpoints from `log_ready`: the second
+route took these paths from +10.8 ps, the second repair's estimate, to
+-40.5 ps, and the threshold-voltage pass, the only step after that route,
+left -22.4 ps. Hold passes (+3.5 ps at FF). The ECO's slew stage found one net
+within 10% of the limit and began a third route, which was stopped by hand;
+the finish and sign-off ran on the database before it. Its own checks passed:
+no banned instance, 9.20% of cells changed, macros, pins, outline and grid
+equal to the frozen design's, SLVT share 10.06%. The setup miss and the power
+goal (120.74 mW) stand in `signoff/pending`.
 
 The current layout is therefore not signed off, and release 1.0 (below) stays
 the signed-off layout for chip integration. The hand-off views of the current
@@ -59,7 +72,7 @@ layout are built by `make handoff` and `make eco-handoff`
 
 Release 1.1 rebuilds the clock tree of `clk`, takes in the changes of commit
 c41c901 and runs the kit-update ECO again on the new final database
-(`runs/eighth-pass.rst`, `runs/ninth-pass.rst`, with the trials in
+(`runs/eighth-pass.rst`, `runs/ninth-pass.rst`, `runs/tenth-pass.rst`, with the trials in
 `runs/clock-tree-trial.rst` and `runs/scan-restitch-trial.rst`):
 
 - Each clock gate of `clk` drives its registers through two levels of its own,
@@ -75,23 +88,28 @@ c41c901 and runs the kit-update ECO again on the new final database
   register that sign-off picks.
 - After the post-route stage, route repair's threshold-voltage swaps run once
   more on the new wires.
+- The post-route stage and both ECO repairs buffer the nets that come within
+  10% of a slew or capacitance limit on the extracted wires, and the ECO ends
+  with a slew stage on the routed wires (commits 22666d3 to 74cbae5).
 
-| figure | release 1.0 (run fifth-pass) | run eighth-pass | run ninth-pass | target |
-|---|---|---|---|---|
-| `clk` mean insertion at SS, final stage | 461.3 ps | 361.3 ps | 402.3 ps | at most 350 ps |
-| `clk` skew at SS over every register | 118.8 ps | 207.1 ps | 132.0 ps | at most 60 ps |
-| hold cells | 8,467 | 1,837 | 2,176 | at most 3,000 |
-| standard cells after routing (taps and fill aside) | 63,281 | 55,364 | 55,682 | about 50,000 |
-| setup WNS at SS, sign-off, frozen design / ECO | +14.5 / +2.9 ps | -14.8 ps / \- | +13.7 / -0.8 ps | >= 0 |
-| hold WNS at SS, TT and FF, sign-off, frozen design | +9.0, +4.1, +1.0 ps | -0.2, +2.1, +1.0 ps | +7.5, +8.9, +3.5 ps | >= 0 |
-| power on the workload at TT, frozen design / ECO | 121.85 / 122.04 mW | 120.65 mW / \- | 120.51 / 120.71 mW | goal at most 118 mW |
-| static IR drop, worst rail | 2.38% | 2.38% | 2.38% | <= 2.5% |
-| cells changed by the ECO | 8.23% | \- | 9.46% | at most 20% |
+| figure | release 1.0 (run fifth-pass) | run eighth-pass | run ninth-pass | run tenth-pass | target |
+|---|---|---|---|---|---|
+| `clk` mean insertion at SS, final stage | 461.3 ps | 361.3 ps | 402.3 ps | 359.0 ps | at most 350 ps |
+| `clk` skew at SS over every register | 118.8 ps | 207.1 ps | 132.0 ps | 91.9 ps | at most 60 ps |
+| hold cells | 8,467 | 1,837 | 2,176 | 1,684 | at most 3,000 |
+| standard cells after routing (taps and fill aside) | 63,281 | 55,364 | 55,682 | 55,525 | about 50,000 |
+| setup WNS at SS, sign-off, frozen design / ECO | +14.5 / +2.9 ps | -14.8 ps / \- | +13.7 / -0.8 ps | +13.3 / -21.5 ps | >= 0 |
+| hold WNS at SS, TT and FF, sign-off, frozen design | +9.0, +4.1, +1.0 ps | -0.2, +2.1, +1.0 ps | +7.5, +8.9, +3.5 ps | +8.6, +8.6, +5.2 ps | >= 0 |
+| power on the workload at TT, frozen design / ECO | 121.85 / 122.04 mW | 120.65 mW / \- | 120.51 / 120.71 mW | 120.55 / 120.74 mW | goal at most 118 mW |
+| slew at SS, frozen design / ECO | pass / pass | 344.5 ps / \- | pass / 367.9 ps | 507.7 ps / pass | at most 320 ps |
+| static IR drop, worst rail | 2.38% | 2.38% | 2.38% | 2.38% | <= 2.5% |
+| cells changed by the ECO | 8.23% | \- | 9.46% | 9.20% | at most 20% |
 
 Both clock targets stand in `signoff/pending` after four attempts. The
 balance lifts every branch to the 90th percentile of the arrivals on global
 routes, so the mean follows the slowest tenth of the branches; in run
-ninth-pass that percentile was 433.1 ps.
+ninth-pass that percentile was 433.1 ps. The tree's scripts did not change
+for run tenth-pass.
 
 ## Release 1.0
 
