@@ -144,9 +144,9 @@ built with the updated kit takes the ECO's views.
 The views to integrate are release 1.0's, built at commit 4cceb2d, because
 the layout of the current RTL is not signed off yet (see the README). Release
 1.0's frozen design and ECO both passed sign-off under the limits of their
-time (runs fifth-pass to seventh-pass). The current layout, run ninth-pass,
-passes every check of the frozen design but the power goal, and its ECO
-misses setup and slew (see the README). Both layouts have the outline fixed
+time (runs fifth-pass to seventh-pass). In the current layout, run
+tenth-pass, the frozen design misses slew and its ECO misses setup (see the
+README). Both layouts have the outline fixed
 in run second-pass.
 
 The chip balances its clocks to the block's insertion delay, the mean clock

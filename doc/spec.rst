@@ -1009,24 +1009,24 @@ typical view are estimates.
      - run
    * - setup, SS 0.63 V 100 C with OCV
      - 0 ps slack
-     - +13.7 ps in ``func``, +166.1 ps in ``shift``
-     - run ninth-pass, sign-off
+     - +13.3 ps in ``func``, +212.2 ps in ``shift``
+     - run tenth-pass, sign-off
    * - hold, SS, TT and FF
      - 0 ps slack
-     - +7.5, +8.9 and +3.5 ps
-     - run ninth-pass, sign-off
+     - +8.6, +8.6 and +5.2 ps
+     - run tenth-pass, sign-off
    * - tightest loops, frozen design
      - 40 ps slack
      - not measured
      -
    * - SLVT share
      - at most 32%
-     - 12.87% after routing
-     - run ninth-pass, make slvt
+     - 11.97% after routing
+     - run tenth-pass, make slvt
    * - static IR drop, each net
      - at most 2.5%
      - 2.38% on the worst rail (VSS)
-     - run ninth-pass, sign-off
+     - run tenth-pass, sign-off
    * - accepted to recorded in the coalescer
      - at most 5 cycles
      - 4 cycles, 5 for the second event of a record that crosses a group
@@ -1047,16 +1047,16 @@ typical view are estimates.
      - run second-pass, make check-floorplan
    * - placed standard cells
      - about 50,000
-     - 49,306 after synthesis, 55,682 after routing
-     - run ninth-pass, sign-off
+     - 49,450 after synthesis, 55,525 after routing
+     - run tenth-pass, sign-off
    * - ECO, changed standard-cell instances
      - at most 20%
-     - 9.46%
-     - run ninth-pass, make eco-checks
+     - 9.20%
+     - run tenth-pass, make eco-checks
    * - ECO, banned instances
      - 0
      - 0
-     - run ninth-pass, make eco-checks
+     - run tenth-pass, make eco-checks
 
 The cell counts of run trial-place by stage are given below.
 
