@@ -95,7 +95,7 @@ ECO_STAGES = ECO_SLEW_FIND_MARGIN_PCT=$(ECO_SLEW_FIND_MARGIN_PCT) ECO_SLEW_NEW_M
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
   ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
 
-.PHONY: eco eco-swap eco-repair eco-route eco-post eco-drc eco-slew eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
+.PHONY: eco eco-swap eco-repair eco-route eco-post eco-drc eco-final-repair eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
 
 # Each stage starts from the database of the stage before it, so make runs again only the stages
 # after a changed script or database.
@@ -104,7 +104,7 @@ eco-swap: $(ECO_RESULTS)/eco_1_swap.odb
 eco-repair: $(ECO_RESULTS)/eco_2_repair.odb
 eco-route: $(ECO_RESULTS)/eco_3_route.odb
 eco-post: $(ECO_RESULTS)/eco_6_vt.odb
-eco-slew: $(ECO_RESULTS)/eco_8_vt.odb
+eco-final-repair: $(ECO_RESULTS)/eco_8_vt.odb
 eco-drc: $(ECO_RESULTS)/eco_5_drc.txt
 eco-finish: $(ECO_RESULTS)/6_final.gds
 
@@ -163,15 +163,20 @@ $(ECO_RESULTS)/eco_6_vt.odb: $(ECO_RESULTS)/eco_6_route.spef eco/vt_fix.tcl
 	$(ECO_ORFS) run CORNERS="slow fast" RUN_SCRIPT=$(CURDIR)/eco/vt_fix.tcl RUN_LOG_NAME_STEM=eco_6_vt $(ECO_STAGES) \
 	  ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_5_drc.odb ECO_SPEF=$< ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_ODB=$@
 
-# slew and capacitance misses on the extraction of the threshold-voltage pass, mended as in the
-# repairs, and then the third route of the whole design on its guides, the router's checker, an
-# extraction and the threshold-voltage pass again. With no change the pass's database goes through.
+# slew and capacitance misses and setup on the extraction of the threshold-voltage pass, mended as
+# in the repairs with sizes and buffers, and hold, and then the third route of the whole design on
+# its guides, the router's checker, an extraction and the threshold-voltage pass again. With no
+# change the pass's database goes through.
 # In a rerun of run ninth-pass's ECO with the slew step in its repairs, the second route took a
 # BUFx24 that the second repair had added on scan_en to 350.6 ps at 90 loads, which that repair's
 # estimate had put more than 30% under the limit.
+# The margin allows for the third route's wires on the changed nets, which the repair estimates.
+ECO_ROUTED_SETUP_MARGIN ?= 15
+
 $(ECO_RESULTS)/eco_7_repair.odb: $(ECO_RESULTS)/eco_6_vt.odb eco/repair.tcl flow/slew_buffers.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_7_repair $(ECO_STAGES) \
-	  ECO_SWAP_ODB=$< ECO_SPEF=$(ECO_RESULTS)/eco_6_route.spef ECO_SLEW_ONLY=1 ECO_REPAIR_ODB=$@
+	  ECO_SWAP_ODB=$< ECO_SPEF=$(ECO_RESULTS)/eco_6_route.spef ECO_ROUTED_REPAIR=1 \
+	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_REPAIR_ODB=$@
 
 $(ECO_RESULTS)/eco_8_vt.odb: $(ECO_RESULTS)/eco_7_repair.odb eco/route.tcl eco/drc_fix.tcl eco/vt_fix.tcl flow/incremental_route.tcl
 	if grep -q -x "changes 0" $(ECO_RESULTS)/eco_7_repair.txt; then \

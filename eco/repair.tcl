@@ -71,13 +71,32 @@ set slew_banned [split [string trim [read $stream]]]
 close $stream
 set slew_prefix [file tail [file rootname $::env(ECO_REPAIR_ODB)]]_slew
 
-# With ECO_SLEW_ONLY the session mends only the slew and capacitance misses of a routed ECO, by the
-# step below, and counts the cells that it changed.
-if {[info exists ::env(ECO_SLEW_ONLY)]} {
+# With ECO_ROUTED_REPAIR the session repairs a routed ECO on its own extraction: the slew and
+# capacitance misses by the step below, then setup at SS by threshold voltage, size and buffers to
+# ECO_ROUTED_SETUP_MARGIN, and hold, and it counts the cells that it added or changed. In run
+# tenth-pass's ECO the second repair left +10.8 ps on its estimate of the wires, and on the second
+# route's extraction setup read -40.5 ps, of which the threshold-voltage pass mended 18.1 ps: a
+# path from log_ready through a BUFx10 with 72 loads and an O2A1O1Ixp5, whose SLVT flavour is
+# banned, needs a buffer or a larger cell, which that pass may not give.
+if {[info exists ::env(ECO_ROUTED_REPAIR)]} {
   source $::env(ECO_FLOW_DIR)/slew_buffers.tcl
   report_state slew
+  repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -sequence "vt_swap,sizeup,buffer" \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  report_state setup
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  report_state hold
+  set changes 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr changes
+    }
+  }
+  puts "eco repair: $changes cells added or changed"
+  report_checks -path_delay max -group_path_count 3 -format end -digits 1
   set stream [open [file rootname $::env(ECO_REPAIR_ODB)].txt w]
-  puts $stream "changes [expr {$slew_count + $slew_resized}]"
+  puts $stream "changes $changes"
   close $stream
   orfs_write_db $::env(ECO_REPAIR_ODB)
   exit
