@@ -10,9 +10,15 @@
 # This stage runs the checker on the whole design. Each marker that it finds must have an entry
 # in eco/wire_patches.tcl, which names the net and the wire segments, in the notation of
 # write_def, to take out and to put in; the net's wire is written again from the edited segments.
-# The stage fails on a marker without an entry and on an entry whose segments are not found; a
-# second run of the checker, in a session of its own, fails on any marker after the edits. Only
-# wires move: no cell changes.
+# The stage fails on an entry whose segments are not found; a second run of the checker, in a
+# session of its own, fails on any marker after the edits. Only wires move: no cell changes.
+#
+# A marker without an entry has its nets' wires destroyed, with those of every net whose guides lie
+# within 1 um of it, and the stage names those nets in ECO_DRC_REROUTE, so that eco/reroute.tcl
+# routes them again in a session of its own before the check. In a rerun of run tenth-pass's ECO
+# with the final repair, the third route ended at 0 markers by the router's count, and the checker
+# found two M1 markers in both checks at the C and Y pins of an untouched A2O1A1Ixp33 cell, whose
+# nets the route had laid again.
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(ECO_DRC_START)
 set block [ord::get_db_block]
@@ -117,12 +123,17 @@ if {[info exists ::env(ECO_DRC_REPORT)]} {
 
 set markers [check $block start]
 source $::env(ECO_DIR)/wire_patches.tcl
+file delete $::env(ECO_DRC_REROUTE)
+set unpatched {}
+foreach marker $markers {
+  if {![dict exists $wire_patches $marker]} {
+    lappend unpatched $marker
+  }
+}
+set markers [lmap marker $markers {expr {[dict exists $wire_patches $marker] ? $marker : [continue]}}]
 if {[llength $markers] > 0} {
   set nets [dict create]
   foreach marker $markers {
-    if {![dict exists $wire_patches $marker]} {
-      error "eco drc: no wire patch for the marker $marker"
-    }
     set patch [dict get $wire_patches $marker]
     dict set nets [dict get $patch net] $patch
   }
@@ -174,7 +185,25 @@ if {[llength $markers] > 0} {
   close $out
   read_def -floorplan_initialize $patched
 }
-if {![design_is_routed -verbose]} {
+if {[llength $unpatched] > 0} {
+  source $::env(ECO_FLOW_DIR)/incremental_route.tcl
+  # the markers in the notation of the router's report, which nets_near_markers reads
+  set text ""
+  set names {}
+  foreach marker $unpatched {
+    lassign $marker layer x1 y1 x2 y2 nets
+    append text "violation type: unpatched\n  bbox = ([ord::dbu_to_microns $x1], [ord::dbu_to_microns $y1])\
+      - ([ord::dbu_to_microns $x2], [ord::dbu_to_microns $y2]) on Layer $layer\n"
+    lappend names {*}$nets
+  }
+  set names [lsort -unique [concat $names [nets_near_markers $block $text 1.0]]]
+  set count [destroy_wires $block $names]
+  puts "eco drc: [llength $unpatched] markers without a wire patch, wires of $count nets destroyed\
+    for a new route"
+  set stream [open $::env(ECO_DRC_REROUTE) w]
+  puts $stream [join $names "\n"]
+  close $stream
+} elseif {![design_is_routed -verbose]} {
   error "eco drc: unrouted nets remain"
 }
 global_connect
