@@ -13,12 +13,13 @@
 # The stage fails on an entry whose segments are not found; a second run of the checker, in a
 # session of its own, fails on any marker after the edits. Only wires move: no cell changes.
 #
-# A marker without an entry has its nets' wires destroyed, with those of every net whose guides lie
-# within 1 um of it, and the stage names those nets in ECO_DRC_REROUTE, so that eco/reroute.tcl
-# routes them again in a session of its own before the check. In a rerun of run tenth-pass's ECO
-# with the final repair, the third route ended at 0 markers by the router's count, and the checker
-# found two M1 markers in both checks at the C and Y pins of an untouched A2O1A1Ixp33 cell, whose
-# nets the route had laid again.
+# A marker without an entry goes to ECO_DRC_REROUTE, and the route stage runs again with that list:
+# after its own route it destroys the wires of the markers' nets and of every net whose guides lie
+# within 1 um of them, and routes them again in the same session (eco/route.tcl). In a rerun of run
+# tenth-pass's ECO with the final repair, the third route ended at 0 markers by the router's count,
+# and the checker found two M1 markers in both checks at the C and Y pins of an untouched
+# A2O1A1Ixp33 cell. A route of those nets in a session of its own, on the written database, stopped
+# at 477 markers through 40 iterations, as if the wires that it had read could not move.
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(ECO_DRC_START)
 set block [ord::get_db_block]
@@ -130,7 +131,21 @@ foreach marker $markers {
     lappend unpatched $marker
   }
 }
-set markers [lmap marker $markers {expr {[dict exists $wire_patches $marker] ? $marker : [continue]}}]
+# The markers without a wire patch go to ECO_DRC_REROUTE in the notation of the router's report,
+# and the stage ends without writing a database.
+if {[llength $unpatched] > 0} {
+  set stream [open $::env(ECO_DRC_REROUTE) w]
+  foreach marker $unpatched {
+    lassign $marker layer x1 y1 x2 y2 nets
+    puts $stream "violation type: unpatched"
+    puts $stream "  srcs: [join [lmap net $nets {set net net:$net}] { }]"
+    puts $stream "  bbox = ([ord::dbu_to_microns $x1], [ord::dbu_to_microns $y1]) -\
+      ([ord::dbu_to_microns $x2], [ord::dbu_to_microns $y2]) on Layer $layer"
+  }
+  close $stream
+  puts "eco drc: [llength $unpatched] markers without a wire patch, for a new route"
+  exit
+}
 if {[llength $markers] > 0} {
   set nets [dict create]
   foreach marker $markers {
@@ -185,25 +200,7 @@ if {[llength $markers] > 0} {
   close $out
   read_def -floorplan_initialize $patched
 }
-if {[llength $unpatched] > 0} {
-  source $::env(ECO_FLOW_DIR)/incremental_route.tcl
-  # the markers in the notation of the router's report, which nets_near_markers reads
-  set text ""
-  set names {}
-  foreach marker $unpatched {
-    lassign $marker layer x1 y1 x2 y2 nets
-    append text "violation type: unpatched\n  bbox = ([ord::dbu_to_microns $x1], [ord::dbu_to_microns $y1])\
-      - ([ord::dbu_to_microns $x2], [ord::dbu_to_microns $y2]) on Layer $layer\n"
-    lappend names {*}$nets
-  }
-  set names [lsort -unique [concat $names [nets_near_markers $block $text 1.0]]]
-  set count [destroy_wires $block $names]
-  puts "eco drc: [llength $unpatched] markers without a wire patch, wires of $count nets destroyed\
-    for a new route"
-  set stream [open $::env(ECO_DRC_REROUTE) w]
-  puts $stream [join $names "\n"]
-  close $stream
-} elseif {![design_is_routed -verbose]} {
+if {![design_is_routed -verbose]} {
   error "eco drc: unrouted nets remain"
 }
 global_connect

@@ -139,21 +139,29 @@ $(ECO_RESULTS)/eco_4_repair.odb: $(ECO_RESULTS)/eco_4_route.spef eco/repair.tcl 
 
 $(ECO_RESULTS)/eco_5_route.odb: $(ECO_RESULTS)/eco_4_repair.odb eco/route.tcl flow/incremental_route.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_5_route $(ECO_STAGES) \
-	  ECO_START_ODB=$(ECO_RESULTS)/eco_3_route.odb ECO_REPAIR_ODB=$< ECO_ROUTE_SCOPE=all \
-	  ECO_CLOCK_GUIDES=$(ECO_FROZEN)/6_final.odb ECO_ROUTE_ODB=$@
+	  $(ECO_ROUTE_5) ECO_ROUTE_ODB=$@
 
 # markers that the router left without reporting them, found by its checker on the whole design
 # and mended by the scripted wire edits of eco/wire_patches.tcl, or, for a marker without an edit,
-# by a route of its nets and of those near it in a session of its own (eco/reroute.tcl)
-# ECO_DRC_STAGE runs the edits and the route: stage name, start and result
+# by the route stage again, which routes its nets and those near it once more (eco/route.tcl)
+# ECO_DRC_STAGE runs the edits: stage name, start, result, and the settings of the route stage that
+# made the start, which runs again with the markers that have no edit, and the edits once more
 ECO_DRC_STAGE = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=$(1) $(ECO_STAGES) \
-	  ECO_DRC_START=$(2) ECO_DRC_ODB=$(3) ECO_DRC_REROUTE=$(basename $(3))_reroute.txt && \
-	{ test ! -e $(basename $(3))_reroute.txt || \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/reroute.tcl RUN_LOG_NAME_STEM=$(1)_reroute $(ECO_STAGES) \
-	    ECO_REROUTE_ODB=$(3); } || { rm -f $(3); false; }
+	  ECO_DRC_START=$(2) ECO_DRC_ODB=$(3) ECO_DRC_REROUTE=$(basename $(3))_markers.txt && \
+	{ test ! -e $(basename $(3))_markers.txt || { \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=$(1)_route $(ECO_STAGES) $(4) \
+	    ECO_ROUTE_MARKERS=$(basename $(3))_markers.txt ECO_ROUTE_ODB=$(basename $(3))_route.odb && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=$(1)_again $(ECO_STAGES) \
+	    ECO_DRC_START=$(basename $(3))_route.odb ECO_DRC_ODB=$(3) ECO_DRC_REROUTE=$(basename $(3))_markers_again.txt && \
+	  test ! -e $(basename $(3))_markers_again.txt; }; } || { rm -f $(3); false; }
 
-$(ECO_RESULTS)/eco_5_drc.odb: $(ECO_RESULTS)/eco_5_route.odb eco/drc_fix.tcl eco/wire_patches.tcl eco/reroute.tcl
-	$(call ECO_DRC_STAGE,eco_5_drc,$<,$@)
+ECO_ROUTE_5 = ECO_START_ODB=$(ECO_RESULTS)/eco_3_route.odb ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_4_repair.odb \
+  ECO_ROUTE_SCOPE=all ECO_CLOCK_GUIDES=$(ECO_FROZEN)/6_final.odb
+ECO_ROUTE_7 = ECO_START_ODB=$(ECO_RESULTS)/eco_6_vt.odb ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_7_repair.odb \
+  ECO_ROUTE_SCOPE=all ECO_CLOCK_GUIDES=$(ECO_FROZEN)/6_final.odb
+
+$(ECO_RESULTS)/eco_5_drc.odb: $(ECO_RESULTS)/eco_5_route.odb eco/drc_fix.tcl eco/wire_patches.tcl eco/route.tcl
+	$(call ECO_DRC_STAGE,eco_5_drc,$<,$@,$(ECO_ROUTE_5))
 
 $(ECO_RESULTS)/eco_5_drc.txt: $(ECO_RESULTS)/eco_5_drc.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=eco_5_drc_check $(ECO_STAGES) \
@@ -185,15 +193,13 @@ $(ECO_RESULTS)/eco_7_repair.odb: $(ECO_RESULTS)/eco_6_vt.odb eco/repair.tcl flow
 	  ECO_SWAP_ODB=$< ECO_SPEF=$(ECO_RESULTS)/eco_6_route.spef ECO_ROUTED_REPAIR=1 \
 	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_REPAIR_ODB=$@
 
-$(ECO_RESULTS)/eco_8_vt.odb: $(ECO_RESULTS)/eco_7_repair.odb eco/route.tcl eco/drc_fix.tcl eco/reroute.tcl eco/vt_fix.tcl \
-  flow/incremental_route.tcl
+$(ECO_RESULTS)/eco_8_vt.odb: $(ECO_RESULTS)/eco_7_repair.odb eco/route.tcl eco/drc_fix.tcl eco/vt_fix.tcl flow/incremental_route.tcl
 	if grep -q -x "changes 0" $(ECO_RESULTS)/eco_7_repair.txt; then \
 	  cp $(ECO_RESULTS)/eco_6_vt.odb $@; \
 	else \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_7_route $(ECO_STAGES) \
-	    ECO_START_ODB=$(ECO_RESULTS)/eco_6_vt.odb ECO_REPAIR_ODB=$< ECO_ROUTE_SCOPE=all \
-	    ECO_CLOCK_GUIDES=$(ECO_FROZEN)/6_final.odb ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_7_route.odb && \
-	  { $(call ECO_DRC_STAGE,eco_7_drc,$(ECO_RESULTS)/eco_7_route.odb,$(ECO_RESULTS)/eco_7_drc.odb); } && \
+	    $(ECO_ROUTE_7) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_7_route.odb && \
+	  { $(call ECO_DRC_STAGE,eco_7_drc,$(ECO_RESULTS)/eco_7_route.odb,$(ECO_RESULTS)/eco_7_drc.odb,$(ECO_ROUTE_7)); } && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=eco_7_drc_check $(ECO_STAGES) \
 	    ECO_DRC_START=$(ECO_RESULTS)/eco_7_drc.odb ECO_DRC_REPORT=$(ECO_RESULTS)/eco_7_drc.txt && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_8_extract \

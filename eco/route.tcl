@@ -197,6 +197,23 @@ route_in_rounds $block "eco route" $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_ROU
   $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_ROUTE_ODB)]]_drc.rpt \
   [file rootname $::env(ECO_ROUTE_ODB)]-failed.odb
 
+# With ECO_ROUTE_MARKERS, the markers that the checker found after an earlier run of this stage
+# (eco/drc_fix.tcl): the wires of their nets and of the nets whose guides lie within 1 um of them
+# are destroyed, and the router runs again in this session, as for its own markers.
+if {[info exists ::env(ECO_ROUTE_MARKERS)] && $::env(ECO_ROUTE_MARKERS) ne ""} {
+  set stream [open $::env(ECO_ROUTE_MARKERS)]
+  set text [read $stream]
+  close $stream
+  set names [lsort -unique [concat [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}] \
+    [nets_near_markers $block $text 1.0]]]
+  puts "eco route: [regexp -all {violation type} $text] markers of the checker,\
+    wires of [destroy_wires $block $names] nets destroyed"
+  set stem [file rootname $::env(ECO_ROUTE_ODB)]
+  route_in_rounds $block "eco route markers" $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_ROUNDS) \
+    $::env(ECO_ROUTE_END_ITER) $::env(LOG_DIR)/[file tail $stem]_markers.log \
+    $::env(REPORTS_DIR)/[file tail $stem]_markers_drc.rpt ${stem}_markers-failed.odb
+}
+
 # fill and supply pins
 filler_placement $::env(FILL_CELLS)
 check_placement
