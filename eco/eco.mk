@@ -185,8 +185,10 @@ $(ECO_RESULTS)/eco_6_vt.odb: $(ECO_RESULTS)/eco_6_route.spef eco/vt_fix.tcl
 # In a rerun of run ninth-pass's ECO with the slew step in its repairs, the second route took a
 # BUFx24 that the second repair had added on scan_en to 350.6 ps at 90 loads, which that repair's
 # estimate had put more than 30% under the limit.
-# The margin allows for the third route's wires on the changed nets, which the repair estimates.
-ECO_ROUTED_SETUP_MARGIN ?= 15
+# The margin allows for the third route's wires on the changed nets, which the repair estimates: in
+# a rerun of run tenth-pass's ECO, the repair ended at +15.2 ps at SS on its estimate, and the third
+# route's extraction read -0.9 ps, +1.0 ps after the threshold-voltage pass.
+ECO_ROUTED_SETUP_MARGIN ?= 25
 
 $(ECO_RESULTS)/eco_7_repair.odb: $(ECO_RESULTS)/eco_6_vt.odb eco/repair.tcl flow/slew_buffers.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_7_repair $(ECO_STAGES) \
