@@ -145,22 +145,24 @@ The views to integrate are release 1.0's, built at commit 4cceb2d, because
 the layout of the current RTL is not signed off yet (see the README). Release
 1.0's frozen design and ECO both passed sign-off under the limits of their
 time (runs fifth-pass to seventh-pass). In the current layout, run
-tenth-pass, the frozen design misses slew and its ECO misses setup (see the
-README). Both layouts have the outline fixed
+eleventh-pass, the frozen design passes every check but the power goal, and
+its ECO misses setup by 19.2 ps at SS (see the README). Both layouts have the outline fixed
 in run second-pass.
 
 The chip balances its clocks to the block's insertion delay, the mean clock
 arrival at the block's port registers, which sign-off gives as follows.
 
-===========  ============  ===========================
-run          clock         SS / TT / FF
-===========  ============  ===========================
-ninth-pass   ``clk``       374.5 / 272.9 / 215.0 ps
-ninth-pass   ``ring_clk``  215.7 / 154.1 / 119.3 ps
-===========  ============  ===========================
+=============  ============  ===========================
+run            clock         SS / TT / FF
+=============  ============  ===========================
+ninth-pass     ``clk``       374.5 / 272.9 / 215.0 ps
+ninth-pass     ``ring_clk``  215.7 / 154.1 / 119.3 ps
+eleventh-pass  ``clk``       332.8 / 240.0 / 187.9 ps
+eleventh-pass  ``ring_clk``  213.6 / 152.3 / 117.8 ps
+=============  ============  ===========================
 
 Hold at FF inside the block has +1.0 ps at sign-off in run fifth-pass (release
-1.0), and +3.5 ps in run ninth-pass. The margin is small, so the chip should check hold on the paths
+1.0), +3.5 ps in run ninth-pass and +5.2 ps in run eleventh-pass. The margin is small, so the chip should check hold on the paths
 through the block's ports with the block's netlist and SPEF as well as with its
 timing views. The timing views
 rest on the macros' typical-only models, so their macro arcs are estimates. Each timing view

@@ -1009,24 +1009,24 @@ typical view are estimates.
      - run
    * - setup, SS 0.63 V 100 C with OCV
      - 0 ps slack
-     - +13.3 ps in ``func``, +212.2 ps in ``shift``
-     - run tenth-pass, sign-off
+     - +12.3 ps in ``func``, +211.7 ps in ``shift``
+     - run eleventh-pass, sign-off
    * - hold, SS, TT and FF
      - 0 ps slack
-     - +8.6, +8.6 and +5.2 ps
-     - run tenth-pass, sign-off
+     - +7.9, +7.8 and +5.2 ps
+     - run eleventh-pass, sign-off
    * - tightest loops, frozen design
      - 40 ps slack
      - not measured
      -
    * - SLVT share
      - at most 32%
-     - 11.97% after routing
-     - run tenth-pass, make slvt
+     - 11.99% after routing
+     - run eleventh-pass, make slvt
    * - static IR drop, each net
      - at most 2.5%
      - 2.38% on the worst rail (VSS)
-     - run tenth-pass, sign-off
+     - run eleventh-pass, sign-off
    * - accepted to recorded in the coalescer
      - at most 5 cycles
      - 4 cycles, 5 for the second event of a record that crosses a group
@@ -1047,16 +1047,16 @@ typical view are estimates.
      - run second-pass, make check-floorplan
    * - placed standard cells
      - about 50,000
-     - 49,450 after synthesis, 55,525 after routing
-     - run tenth-pass, sign-off
+     - 49,450 after synthesis, 55,536 after routing
+     - run eleventh-pass, sign-off
    * - ECO, changed standard-cell instances
      - at most 20%
-     - 9.20%
-     - run tenth-pass, make eco-checks
+     - 9.19%
+     - run eleventh-pass, make eco-checks
    * - ECO, banned instances
      - 0
      - 0
-     - run tenth-pass, make eco-checks
+     - run eleventh-pass, make eco-checks
 
 The cell counts of run trial-place by stage are given below.
 

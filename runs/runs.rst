@@ -208,3 +208,13 @@ A dash means the run did not reach the stage that gives the figure.
      - none beyond a stock block's; router 0 markers
      - 8,460
      - tenth-pass.rst
+   * - eleventh-pass
+     - 0c49854; ECO at 2d99e98, abef735 and 4bb8940
+     - whole sign-off on the GDS; ECO and its sign-off
+     - +12.3
+     - 0
+     - +5.2 at FF (+7.9 at SS)
+     - 0
+     - none beyond a stock block's; router 0 markers
+     - 8,461
+     - eleventh-pass.rst

@@ -8,7 +8,7 @@ line, to a host ring. The block is one flat level, `yawl_dlog`, in ASAP7 at
 1.0 GHz, with ten SRAM macros and about 50,000 placed standard cells. The chip
 instantiates it twice.
 
-![routed frozen design of run tenth-pass, units in colour](runs/tenth-pass-route.png)
+![routed frozen design of run eleventh-pass, units in colour](runs/eleventh-pass-route.png)
 
 The RTL was frozen at commit 1a2ee57, with the outline of run second-pass: a die
 of 225.18 x 150.12 um (bounding rectangle 33,804 um2) whose L-shaped core is
@@ -29,39 +29,37 @@ from sign-off or the bench, and the outline did not change:
 ## Status
 
 The current RTL and constraints (commit 57dc5c4) are laid out in run
-tenth-pass (`runs/tenth-pass.rst`): `make signoff` on an empty build folder at
-8 threads, from a checkout of commit 57dc5c4 that was moved to commit d24899b
-after its first global route stopped on overflow, to commit 5bfa7b7 before
-its ECO and to commit 74cbae5 before the ECO's last stage. The moves changed
-no file that an earlier stage had read.
+eleventh-pass (`runs/eleventh-pass.rst`): `make signoff` on an empty build
+folder at 8 threads, from a clean checkout of commit 0c49854 that was moved to
+commits 6b72714, 2d99e98 and abef735 while the frozen design's stages ran, and
+to 4bb8940 before the ECO's final repair. The moves changed only the ECO's
+scripts, the README and pending rows, which no frozen stage reads. The ECO's
+`make` was restarted twice at a stage boundary, so that it read the moved
+`eco/eco.mk`, and the ECO's checks, hand-off views and sign-off then ran by
+hand in the recipe's order.
 
-The frozen design ended in `SIGNOFF FAIL yawl_dlog (not signed off): 26
-passed; failed: electrical; open: goals`. Slack passes in both modes at every
-corner (setup +13.3 ps at SS in `func` and +212.2 ps in `shift`; hold +8.6,
-+8.6 and +5.2 ps at SS, TT and FF, with `scan_en`'s hold into the registers
-of `ring_clk` now timed), as do clocks, routing, DRC, LVS, IR drop (2.38%),
-the bench, coverage and mutants. Slew fails at 10 pins at SS (worst
-507.7 ps, behind an `OAI221xp5_ASAP7_75t_SL` on a long wire) and 48 at FF
-(332.7 ps): the post-route stage's `repair_design` left them. Commit 60a2cb5
-adds the ECO's slew step to that stage; on this run's database it buffered
-the worst nets (`runs/tenth-pass.rst`), but it has not run in a whole run.
-The power goal stays open at 120.55 mW against 118 mW, of which the macros'
-Liberty views give 107.73 mW. Both stand in `signoff/pending`.
+The frozen design ended in `SIGNOFF OPEN yawl_dlog (not signed off): 27
+passed; open: goals`. Slack passes in both modes at every corner (setup
++12.3 ps at SS in `func` and +211.7 ps in `shift`; hold +7.9, +7.8 and
++5.2 ps at SS, TT and FF, with `scan_en` timed into the registers of both
+clocks), as do slew (worst 311.7 ps at SS, after the post-route slew step of
+commit 60a2cb5), clocks, routing, DRC, LVS, IR drop (2.38%), the bench,
+coverage and mutants. The only open item is the power goal: 120.55 mW against
+118 mW, of which the macros' Liberty views give 107.73 mW (`signoff/pending`).
 
-The kit-update ECO on that database ended in `SIGNOFF FAIL yawl_dlog-eco (not
-signed off): 26 passed; failed: electrical; open: slack, goals`. Both repairs
-now buffer the nets near their slew limits on the extracted wires, and slew
-passes at every corner (worst 291.2 ps); the electrical group failed only on
-the stale pending row of the earlier ECO's slew misses, which is now removed.
-Setup misses by 21.5 ps at SS at 66 endpoints from `log_ready`: the second
-route took these paths from +10.8 ps, the second repair's estimate, to
--40.5 ps, and the threshold-voltage pass, the only step after that route,
-left -22.4 ps. Hold passes (+3.5 ps at FF). The ECO's slew stage found one net
-within 10% of the limit and began a third route, which was stopped by hand;
-the finish and sign-off ran on the database before it. Its own checks passed:
-no banned instance, 9.20% of cells changed, macros, pins, outline and grid
-equal to the frozen design's, SLVT share 10.06%. The setup miss and the power
-goal (120.74 mW) stand in `signoff/pending`.
+The kit-update ECO on that database ended in `SIGNOFF OPEN yawl_dlog-eco (not signed off): 27 passed; open: slack, goals`. Its final repair on
+the extraction of its second route, new in this run, took setup at SS from
+-19.1 ps to +15.8 ps in its own view, but the third route of the whole design
+that it needs stuck in its second round on four M3 spacing markers and was
+stopped by hand. The finish and sign-off ran on the database before that
+repair, whose setup misses by 19.2 ps at SS from `log_ready`
+(5 of 26,800 endpoints). Slew (worst 302.5 ps), hold (+14.4, +13.8 and
++3.1 ps at SS, TT and FF), routing, DRC, LVS, IR drop and the rest pass. Its own checks passed: no banned instance, 9.19% of
+cells changed, macros, pins, outline and grid equal to the frozen design's,
+SLVT share 10.02%. The setup miss and the power goal (120.74 mW) stand in
+`signoff/pending`. On a copy of run tenth-pass's ECO the same final repair
+and third route, with one extra round of the route stage for two checker
+markers, ended at +1.0 ps in the flow's view (`runs/eleventh-pass.rst`).
 
 The current layout is therefore not signed off, and release 1.0 (below) stays
 the signed-off layout for chip integration. The hand-off views of the current
@@ -72,7 +70,7 @@ layout are built by `make handoff` and `make eco-handoff`
 
 Release 1.1 rebuilds the clock tree of `clk`, takes in the changes of commit
 c41c901 and runs the kit-update ECO again on the new final database
-(`runs/eighth-pass.rst`, `runs/ninth-pass.rst`, `runs/tenth-pass.rst`, with the trials in
+(`runs/eighth-pass.rst` to `runs/eleventh-pass.rst`, with the trials in
 `runs/clock-tree-trial.rst` and `runs/scan-restitch-trial.rst`):
 
 - Each clock gate of `clk` drives its registers through two levels of its own,
@@ -88,28 +86,34 @@ c41c901 and runs the kit-update ECO again on the new final database
   register that sign-off picks.
 - After the post-route stage, route repair's threshold-voltage swaps run once
   more on the new wires.
-- The post-route stage and both ECO repairs buffer the nets that come within
-  10% of a slew or capacitance limit on the extracted wires, and the ECO ends
-  with a slew stage on the routed wires (commits 22666d3 to 74cbae5).
+- The post-route stage and the ECO's repairs buffer the nets that come within
+  10% of a slew or capacitance limit on the extracted wires (commits 22666d3
+  to 74cbae5).
+- The ECO ends with a final repair on the extraction of its second route:
+  slew, setup by size and buffers, and hold, then a third route
+  (commits 6b72714 and 4bb8940). A marker that the router's checker finds
+  after a route, and that has no scripted wire edit, sends the route stage
+  round again, which routes the nets at and near it once more in the same
+  session (commit abef735).
 
-| figure | release 1.0 (run fifth-pass) | run eighth-pass | run ninth-pass | run tenth-pass | target |
-|---|---|---|---|---|---|
-| `clk` mean insertion at SS, final stage | 461.3 ps | 361.3 ps | 402.3 ps | 359.0 ps | at most 350 ps |
-| `clk` skew at SS over every register | 118.8 ps | 207.1 ps | 132.0 ps | 91.9 ps | at most 60 ps |
-| hold cells | 8,467 | 1,837 | 2,176 | 1,684 | at most 3,000 |
-| standard cells after routing (taps and fill aside) | 63,281 | 55,364 | 55,682 | 55,525 | about 50,000 |
-| setup WNS at SS, sign-off, frozen design / ECO | +14.5 / +2.9 ps | -14.8 ps / \- | +13.7 / -0.8 ps | +13.3 / -21.5 ps | >= 0 |
-| hold WNS at SS, TT and FF, sign-off, frozen design | +9.0, +4.1, +1.0 ps | -0.2, +2.1, +1.0 ps | +7.5, +8.9, +3.5 ps | +8.6, +8.6, +5.2 ps | >= 0 |
-| power on the workload at TT, frozen design / ECO | 121.85 / 122.04 mW | 120.65 mW / \- | 120.51 / 120.71 mW | 120.55 / 120.74 mW | goal at most 118 mW |
-| slew at SS, frozen design / ECO | pass / pass | 344.5 ps / \- | pass / 367.9 ps | 507.7 ps / pass | at most 320 ps |
-| static IR drop, worst rail | 2.38% | 2.38% | 2.38% | 2.38% | <= 2.5% |
-| cells changed by the ECO | 8.23% | \- | 9.46% | 9.20% | at most 20% |
+| figure | release 1.0 (run fifth-pass) | run eighth-pass | run ninth-pass | run tenth-pass | run eleventh-pass | target |
+|---|---|---|---|---|---|---|
+| `clk` mean insertion at SS, final stage | 461.3 ps | 361.3 ps | 402.3 ps | 359.0 ps | 357.9 ps | at most 350 ps |
+| `clk` skew at SS over every register | 118.8 ps | 207.1 ps | 132.0 ps | 91.9 ps | 94.5 ps | at most 60 ps |
+| hold cells | 8,467 | 1,837 | 2,176 | 1,684 | 1,685 | at most 3,000 |
+| standard cells after routing (taps and fill aside) | 63,281 | 55,364 | 55,682 | 55,525 | 55,536 | about 50,000 |
+| setup WNS at SS, sign-off, frozen design / ECO | +14.5 / +2.9 ps | -14.8 ps / \- | +13.7 / -0.8 ps | +13.3 / -21.5 ps | +12.3 / -19.2 ps | >= 0 |
+| hold WNS at SS, TT and FF, sign-off, frozen design | +9.0, +4.1, +1.0 ps | -0.2, +2.1, +1.0 ps | +7.5, +8.9, +3.5 ps | +8.6, +8.6, +5.2 ps | +7.9, +7.8, +5.2 ps | >= 0 |
+| power on the workload at TT, frozen design / ECO | 121.85 / 122.04 mW | 120.65 mW / \- | 120.51 / 120.71 mW | 120.55 / 120.74 mW | 120.55 / 120.74 mW | goal at most 118 mW |
+| slew at SS, frozen design / ECO | pass / pass | 344.5 ps / \- | pass / 367.9 ps | 507.7 ps / pass | pass / pass | at most 320 ps |
+| static IR drop, worst rail | 2.38% | 2.38% | 2.38% | 2.38% | 2.38% | <= 2.5% |
+| cells changed by the ECO | 8.23% | \- | 9.46% | 9.20% | 9.19% | at most 20% |
 
 Both clock targets stand in `signoff/pending` after four attempts. The
 balance lifts every branch to the 90th percentile of the arrivals on global
 routes, so the mean follows the slowest tenth of the branches; in run
 ninth-pass that percentile was 433.1 ps. The tree's scripts did not change
-for run tenth-pass.
+for runs tenth-pass and eleventh-pass.
 
 ## Release 1.0
 
@@ -170,7 +174,7 @@ on a full ring with a host that reads `CNT_LINES`), coverage (100% of 893
 lines and 343 branches, two exclusions with reasons) and mutants (30 of 30,
 and 19 of 20 in control logic, survivor analysed in `runs/verification.rst`)
 pass under `signoff run --only lock,design,bench,coverage,mutants`, which CI
-runs, and passed in run tenth-pass's whole sign-off run of the frozen design. `make model` gives
+runs, and passed in run eleventh-pass's whole sign-off run of the frozen design. `make model` gives
 no error in either Murphi model (commit 49906ee).
 
 ## Contents
