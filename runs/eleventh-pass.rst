@@ -5,18 +5,24 @@ Run eleventh-pass is the layout of the RTL and constraints of commit 57dc5c4
 (a sweep visit evicts the lowest aged way of its set, and the hold of
 ``scan_en`` into the registers of ``ring_clk`` is timed), with the post-route
 slew step of commit 60a2cb5, at 8 threads, on an empty build folder.
-``make signoff`` ran once, from a clean checkout of commit 0c49854. The
-checkout was moved forward twice while the frozen design's stages ran, by
-commits that change only ``eco/``, ``README.md`` and ``signoff/pending``'s
-ECO rows, files that no frozen stage reads:
+``make signoff`` ran once, from a clean checkout of commit 0c49854, and the
+checkout was moved forward five times by commits that change only ``eco/``,
+``README.md``, documents and ``signoff/pending``, files that no frozen stage
+reads:
 
-- to 6b72714 (the ECO's final repair also repairs setup) during the
-  frozen design's detailed route;
-- to abef735 (checker markers without a wire patch go back to the route
-  stage) during the frozen design's post-route stage.
+- to 6b72714 (the ECO's final repair also repairs setup) during the frozen
+  design's global route;
+- to 2d99e98 (checker markers without a wire patch are routed again in a
+  session of their own) during the frozen design's post-route stage;
+- to abef735 (they send the route stage round again instead) during the
+  ECO's first route;
+- to 5b64981 (pending rows of the frozen design's power and clock figures)
+  after the frozen design's sign-off;
+- to 4bb8940 (the final repair's margin of 25 ps) during the ECO's wire-edit
+  stage after its second route.
 
-``make eco`` started after both moves, so the ECO ran with the scripts of
-abef735 (below, The ECO, for what that means for the make process).
+The ECO therefore started with the ``eco/eco.mk`` of 2d99e98 (below, The ECO,
+for how its ``make`` was restarted).
 
 Stages
 ------

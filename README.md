@@ -30,13 +30,12 @@ from sign-off or the bench, and the outline did not change:
 
 The current RTL and constraints (commit 57dc5c4) are laid out in run
 eleventh-pass (`runs/eleventh-pass.rst`): `make signoff` on an empty build
-folder at 8 threads, from a clean checkout of commit 0c49854 that was moved to
-commits 6b72714, 2d99e98 and abef735 while the frozen design's stages ran, and
-to 4bb8940 before the ECO's final repair. The moves changed only the ECO's
-scripts, the README and pending rows, which no frozen stage reads. The ECO's
-`make` was restarted twice at a stage boundary, so that it read the moved
-`eco/eco.mk`, and the ECO's checks, hand-off views and sign-off then ran by
-hand in the recipe's order.
+folder at 8 threads, from a clean checkout of commit 0c49854 that was moved
+forward to commits 6b72714, 2d99e98, abef735, 5b64981 and 4bb8940 while it
+ran. The moves changed only the ECO's scripts, documents and pending rows,
+which no frozen stage reads. The ECO's `make` was restarted twice after a
+stage ended, so that it read the moved `eco/eco.mk`, and the ECO's checks,
+hand-off views and sign-off then ran by hand in the recipe's order.
 
 The frozen design ended in `SIGNOFF OPEN yawl_dlog (not signed off): 27
 passed; open: goals`. Slack passes in both modes at every corner (setup
