@@ -11,7 +11,7 @@ checkout was moved forward five times by commits that change only ``eco/``,
 reads:
 
 - to 6b72714 (the ECO's final repair also repairs setup) during the frozen
-  design's global route;
+  design's detailed route;
 - to 2d99e98 (checker markers without a wire patch are routed again in a
   session of their own) during the frozen design's post-route stage;
 - to abef735 (they send the route stage round again instead) during the
