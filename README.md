@@ -46,19 +46,21 @@ commit 60a2cb5), clocks, routing, DRC, LVS, IR drop (2.38%), the bench,
 coverage and mutants. The only open item is the power goal: 120.55 mW against
 118 mW, of which the macros' Liberty views give 107.73 mW (`signoff/pending`).
 
-The kit-update ECO on that database ended in `SIGNOFF OPEN yawl_dlog-eco (not signed off): 27 passed; open: slack, goals`. Its final repair on
-the extraction of its second route, new in this run, took setup at SS from
--19.1 ps to +15.8 ps in its own view, but the third route of the whole design
-that it needs stuck in its second round on four M3 spacing markers and was
-stopped by hand. The finish and sign-off ran on the database before that
-repair, whose setup misses by 19.2 ps at SS from `log_ready`
-(5 of 26,800 endpoints). Slew (worst 302.5 ps), hold (+14.4, +13.8 and
-+3.1 ps at SS, TT and FF), routing, DRC, LVS, IR drop and the rest pass. Its own checks passed: no banned instance, 9.19% of
-cells changed, macros, pins, outline and grid equal to the frozen design's,
-SLVT share 10.02%. The setup miss and the power goal (120.74 mW) stand in
-`signoff/pending`. On a copy of run tenth-pass's ECO the same final repair
-and third route, with one extra round of the route stage for two checker
-markers, ended at +1.0 ps in the flow's view (`runs/eleventh-pass.rst`).
+The kit-update ECO on that database ended in `SIGNOFF OPEN yawl_dlog-eco (not
+signed off): 27 passed; open: slack, goals`. Its final repair on the
+extraction of its second route, new in this run, took setup at SS from -19.1
+ps to +15.8 ps in its own view, but the third route of the whole design that
+it needs stuck in its second round on four M3 spacing markers and was stopped
+by hand. The finish and sign-off ran on the database before that repair, whose
+setup misses by 19.2 ps at SS from `log_ready` (5 of 26,800 endpoints). Slew
+(worst 302.5 ps), hold (+14.4, +13.8 and +3.1 ps at SS, TT and FF), routing,
+DRC, LVS, IR drop and the rest pass. Its own checks passed: no banned
+instance, 9.19% of cells changed, macros, pins, outline and grid equal to the
+frozen design's, SLVT share 10.02%. The setup miss and the power goal (120.74
+mW) stand in `signoff/pending`. On a copy of run tenth-pass's ECO the same
+final repair and third route, with one extra round of the route stage for two
+checker markers, ended at +1.0 ps in the flow's view
+(`runs/eleventh-pass.rst`).
 
 The current layout is therefore not signed off, and release 1.0 (below) stays
 the signed-off layout for chip integration. The hand-off views of the current
