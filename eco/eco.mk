@@ -62,6 +62,11 @@ ECO_ROUTE_SCOPE ?= global
 # The router runs to its own end: on run fourth-pass's database, runs cut at 20 iterations left 20
 # markers and then 38, while the post-route stage's run of the whole design ended at 0.
 ECO_ROUTE_END_ITER ?= 0
+# The rounds after the first route the nets at and near the markers alone, each for at most 30
+# iterations of the router, among the nets whose guides lie within 1, 2, 4 ... um of the markers
+# (flow/incremental_route.tcl).
+ECO_ROUTE_LATER_END_ITER ?= 30
+ECO_ROUTE_GROWTH ?= 2
 # With ECO_POST = 1 a second repair and route follow the route stage: repair on the routed ECO's
 # own extraction, with the clock nets' parasitics of the frozen wires, and a route on the routed
 # ECO's guides, those of the clock nets taken from the frozen database, a check of that route by the
@@ -93,7 +98,8 @@ ECO_STAGES = ECO_SLEW_FIND_MARGIN_PCT=$(ECO_SLEW_FIND_MARGIN_PCT) ECO_SLEW_NEW_M
   ECO_BANNED=$(CURDIR)/$(ECO_KIT)/banned_cells.txt ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
   ECO_SWAP_ODB=$(ECO_RESULTS)/eco_1_swap.odb ECO_SWAP_LIST=$(ECO_RESULTS)/eco_1_swap.txt \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) ECO_REPAIR_ODB=$(ECO_RESULTS)/eco_2_repair.odb \
-  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
+  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
+  ECO_ROUTE_LATER_END_ITER=$(ECO_ROUTE_LATER_END_ITER) ECO_ROUTE_GROWTH=$(ECO_ROUTE_GROWTH) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_3_route.odb
 
 .PHONY: eco eco-swap eco-repair eco-route eco-post eco-drc eco-final-repair eco-finish eco-changes eco-frozen eco-slvt eco-checks eco-handoff
 
@@ -195,11 +201,20 @@ $(ECO_RESULTS)/eco_7_repair.odb: $(ECO_RESULTS)/eco_6_vt.odb eco/repair.tcl flow
 	  ECO_SWAP_ODB=$< ECO_SPEF=$(ECO_RESULTS)/eco_6_route.spef ECO_ROUTED_REPAIR=1 \
 	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_REPAIR_ODB=$@
 
+# When the third route or the checker's route after it still has markers after its last round
+# (a reason in a *-failed.txt, or the checker's markers in eco_7_drc_markers_again.txt), the final
+# repair is dropped and the threshold-voltage pass's database goes on, with the reason in
+# eco_8_vt.txt; the ECO's sign-off then reads the timing of that database. Any other failure
+# stops the ECO.
+ECO_THIRD_ROUTE_MISSES := $(ECO_RESULTS)/eco_7_route-failed.txt $(ECO_RESULTS)/eco_7_drc_route-failed.txt \
+  $(ECO_RESULTS)/eco_7_drc_route_markers-failed.txt $(ECO_RESULTS)/eco_7_drc_markers_again.txt
+
 $(ECO_RESULTS)/eco_8_vt.odb: $(ECO_RESULTS)/eco_7_repair.odb eco/route.tcl eco/drc_fix.tcl eco/vt_fix.tcl flow/incremental_route.tcl
+	rm -f $(ECO_THIRD_ROUTE_MISSES) $(ECO_RESULTS)/eco_8_vt.txt
 	if grep -q -x "changes 0" $(ECO_RESULTS)/eco_7_repair.txt; then \
 	  cp $(ECO_RESULTS)/eco_6_vt.odb $@; \
-	else \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_7_route $(ECO_STAGES) \
+	  echo "eco_8: the final repair changed no cell; eco_6_vt.odb goes on" > $(ECO_RESULTS)/eco_8_vt.txt; \
+	elif $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_7_route $(ECO_STAGES) \
 	    $(ECO_ROUTE_7) ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_7_route.odb && \
 	  { $(call ECO_DRC_STAGE,eco_7_drc,$(ECO_RESULTS)/eco_7_route.odb,$(ECO_RESULTS)/eco_7_drc.odb,$(ECO_ROUTE_7)); } && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drc_fix.tcl RUN_LOG_NAME_STEM=eco_7_drc_check $(ECO_STAGES) \
@@ -208,7 +223,19 @@ $(ECO_RESULTS)/eco_8_vt.odb: $(ECO_RESULTS)/eco_7_repair.odb eco/route.tcl eco/d
 	    ECO_ODB=$(ECO_RESULTS)/eco_7_drc.odb ECO_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules ECO_SPEF=$(ECO_RESULTS)/eco_8_route.spef && \
 	  $(ECO_ORFS) run CORNERS="slow fast" RUN_SCRIPT=$(CURDIR)/eco/vt_fix.tcl RUN_LOG_NAME_STEM=eco_8_vt $(ECO_STAGES) \
 	    ECO_ROUTE_ODB=$(ECO_RESULTS)/eco_7_drc.odb ECO_SPEF=$(ECO_RESULTS)/eco_8_route.spef \
-	    ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_ODB=$@; \
+	    ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_ODB=$@; then \
+	  echo "eco_8: the final repair's cells routed; eco_8_vt.odb is the threshold-voltage pass on the third route" \
+	    > $(ECO_RESULTS)/eco_8_vt.txt; \
+	else \
+	  miss=$$(for file in $(ECO_THIRD_ROUTE_MISSES); do \
+	    case $$file in \
+	      *_again.txt) test ! -e $$file || echo "the checker's route left $$(grep -c 'violation type' $$file) markers";; \
+	      *) test ! -e $$file || cat $$file;; \
+	    esac; done); \
+	  test -n "$$miss" || { echo "eco_8: the third route stopped with no record of markers"; exit 1; }; \
+	  rm -f $@; cp $(ECO_RESULTS)/eco_6_vt.odb $@; \
+	  { echo "eco_8: MISS: $$miss"; \
+	    echo "eco_8: the final repair is dropped and eco_6_vt.odb goes on"; } | tee $(ECO_RESULTS)/eco_8_vt.txt; \
 	fi
 
 # final views as the frozen flow writes them, SPEF with the updated rules, GDS bounded by the L

@@ -195,7 +195,7 @@ if {[info exists ::env(ECO_CLOCK_GUIDES)] && $::env(ECO_CLOCK_GUIDES) ne ""} {
 route_in_rounds $block "eco route" $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_ROUNDS) \
   $::env(ECO_ROUTE_END_ITER) $::env(LOG_DIR)/[file rootname [file tail $::env(ECO_ROUTE_ODB)]]_detailed.log \
   $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_ROUTE_ODB)]]_drc.rpt \
-  [file rootname $::env(ECO_ROUTE_ODB)]-failed.odb
+  [file rootname $::env(ECO_ROUTE_ODB)]-failed.odb $::env(ECO_ROUTE_LATER_END_ITER) $::env(ECO_ROUTE_GROWTH)
 
 # With ECO_ROUTE_MARKERS, the markers that the checker found after an earlier run of this stage
 # (eco/drc_fix.tcl): the wires of their nets and of the nets whose guides lie within 1 um of them
@@ -211,7 +211,8 @@ if {[info exists ::env(ECO_ROUTE_MARKERS)] && $::env(ECO_ROUTE_MARKERS) ne ""} {
   set stem [file rootname $::env(ECO_ROUTE_ODB)]
   route_in_rounds $block "eco route markers" $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_ROUNDS) \
     $::env(ECO_ROUTE_END_ITER) $::env(LOG_DIR)/[file tail $stem]_markers.log \
-    $::env(REPORTS_DIR)/[file tail $stem]_markers_drc.rpt ${stem}_markers-failed.odb
+    $::env(REPORTS_DIR)/[file tail $stem]_markers_drc.rpt ${stem}_markers-failed.odb \
+    $::env(ECO_ROUTE_LATER_END_ITER) $::env(ECO_ROUTE_GROWTH)
 }
 
 # fill and supply pins

@@ -113,9 +113,19 @@ proc nets_near_markers {block text reach} {
 # end_iter, when above 0, ends each run of the router after that many iterations, so that a round
 # stuck on a few markers hands them to the next round: in the ECO trial on run third-pass's
 # database, the router still had 8 markers after its 39th iteration, two hours in.
-proc route_in_rounds {block prefix rounds widen end_iter route_log drc_report failed} {
-  set limit [expr {$end_iter > 0 ? [list -droute_end_iter $end_iter] : {}}]
+# later_end_iter, when above 0, does the same for the rounds after the first alone, which route
+# only the nets at and near the markers, so that a round that sticks on one tile ends after a known
+# number of iterations and the next round takes its markers with more neighbours.
+# growth multiplies the reach of 1 um around a marker by round: the nets near the markers of round
+# r are those whose guides lie within growth^(r-1) um, so that a marker that a round leaves in place
+# is routed again among a wider set of neighbours.
+# When markers or unrouted nets remain after the last round, the database goes to failed and the
+# reason to failed's name with .txt, for the stage that called.
+proc route_in_rounds {block prefix rounds widen end_iter route_log drc_report failed {later_end_iter 0} {growth 1}} {
+  file delete [file rootname $failed].txt
   for {set round 1} {1} {incr round} {
+    set iterations [expr {$round > 1 && $later_end_iter > 0 ? $later_end_iter : $end_iter}]
+    set limit [expr {$iterations > 0 ? [list -droute_end_iter $iterations] : {}}]
     file delete $drc_report
     set round_log [file rootname $route_log]_$round.log
     utl::teeFileBegin $round_log
@@ -154,14 +164,16 @@ proc route_in_rounds {block prefix rounds widen end_iter route_log drc_report fa
       if {$markers == 0} {
         break
       }
+      set reach [expr {pow($growth, $round - 1)}]
       set names [lsort -unique [concat [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}] \
-        [nets_near_markers $block $text 1.0]]]
+        [nets_near_markers $block $text $reach]]]
       set what "$markers markers"
+      puts "$prefix: round $round, nets within $reach um of its markers: [llength $names]"
     }
 
     if {$round >= $rounds} {
       orfs_write_db $failed
-      error "$prefix: $what after $round rounds of detailed route"
+      give_up $failed "$prefix: $what after $round rounds of detailed route"
     }
     if {$round >= $widen && $status == 0} {
       puts "$prefix: round $round, $what, wires of [destroy_routed_wires $block] nets destroyed"
@@ -171,6 +183,14 @@ proc route_in_rounds {block prefix rounds widen end_iter route_log drc_report fa
   }
   if {![design_is_routed -verbose]} {
     orfs_write_db $failed
-    error "$prefix: unrouted nets remain"
+    give_up $failed "$prefix: unrouted nets remain"
   }
+}
+
+# the reason beside the failed database, then the error
+proc give_up {failed reason} {
+  set stream [open [file rootname $failed].txt w]
+  puts $stream $reason
+  close $stream
+  error $reason
 }

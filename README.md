@@ -222,9 +222,9 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make gate-paths` | worst setup paths from the control inputs to clock-gate enables |
 | `make route-picture` | the picture above, from the final DEF |
 | `make eco-kit eco-banned eco-baseline` | the updated kit into `build/eco/kit`, the banned-instance check, and timing of a routed database with both kits |
-| `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route of the whole design, a second repair on the routed ECO's extraction, a second route on its guides with the clock nets on the frozen guides, the router's checker with scripted wire edits for its markers, or a new route of a marker's nets and their neighbours where no edit is written, a pass by threshold voltage, a third repair on that pass's extraction, finish), each writing a database into `build/eco/flow`; the three repairs buffer the nets near their slew and capacitance limits on the extracted wires |
+| `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route of the whole design, a second repair on the routed ECO's extraction, a second route on its guides with the clock nets on the frozen guides, the router's checker with scripted wire edits for its markers, or a new route of a marker's nets and their neighbours where no edit is written, a pass by threshold voltage, a third repair on that pass's extraction, finish), each writing a database into `build/eco/flow`; each route runs in up to eight rounds, and a round after the first routes again, for at most 30 of the router's iterations, the nets at the markers of the round before and those whose guides lie within 1, 2, 4 ... um of them, the reach doubling by round; the three repairs buffer the nets near their slew and capacitance limits on the extracted wires |
 | `make eco-post` | the ECO's second repair, second route, wire edits and threshold-voltage pass alone, up to `eco_6_vt.odb` |
-| `make eco-final-repair` | on the extraction of `eco_6_vt.odb`: buffers or stronger drivers on the nets within 10% of a slew or capacitance limit, setup at SS by threshold voltage, size and buffers to a margin of 25 ps, and hold; where it changed a cell, a third route of the whole design, the router's checker, an extraction and the threshold-voltage pass again, up to `eco_8_vt.odb` |
+| `make eco-final-repair` | on the extraction of `eco_6_vt.odb`: buffers or stronger drivers on the nets within 10% of a slew or capacitance limit, setup at SS by threshold voltage, size and buffers to a margin of 25 ps, and hold; where it changed a cell, a third route of the whole design, the router's checker, an extraction and the threshold-voltage pass again, up to `eco_8_vt.odb`. When that route or the checker's route after it still has markers after its last round, the repair is dropped: `eco_6_vt.odb` goes on as `eco_8_vt.odb`, the make log and `eco_8_vt.txt` name the markers as a miss, and the ECO's sign-off reads the timing of the database before the repair |
 | `make eco-drc` | the wire edits and the router's checker in a session of its own on the edited database (`eco_5_drc.txt`) |
 | `make eco-checks` | banned instances, cells changed against the 20% budget, macros and grid unchanged, and SLVT share, on the ECO's database |
 | `make eco-handoff` | the hand-off views of the ECO into `build/eco/handoff` |
