@@ -8,7 +8,7 @@ ECO_SIGNOFF_CONFIG := signoff/yawl_dlog_eco.toml
 RTL := rtl/dlog_pkg.sv $(filter-out rtl/dlog_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(wildcard tb/models/*.sv tb/models/*.v)
 
-.PHONY: all test lint probes xstate scan-sim slvt handoff-lef check-handoff handoff macro-paths cases check-cases bench early signoff clean
+.PHONY: all test eco-tests lint probes xstate scan-sim slvt handoff-lef check-handoff handoff macro-paths cases check-cases bench early signoff clean
 
 all: test
 
@@ -133,8 +133,13 @@ signoff: check-cases
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 12 --record || status=1; \
 	exit $$status
 
+# the ECO's route rounds and the recipe of its final route, with the router and the flow stood in for
+eco-tests:
+	tclsh tests/eco/route_rounds.tcl | grep -E "^(PASS|FAIL)"; test $${PIPESTATUS[0]} -eq 0
+	bash tests/eco/eco8_fallback.sh
+
 # what CI runs on every landing
-test: check-cases bench probes xstate early
+test: check-cases bench probes xstate eco-tests early
 
 clean:
 	rm -rf $(BUILD)/*

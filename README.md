@@ -185,7 +185,7 @@ no error in either Murphi model (commit 49906ee).
 | rtl/ | SystemVerilog, one module per file; `yawl_dlog` is the top |
 | tb/ | self-checking top-level testbench (twelve runs) and simulation models of the macros and clock gate |
 | model/ | reference model, window-case generator and Murphi models |
-| tests/ | generated bench cases and the latency probes |
+| tests/ | generated bench cases, the latency probes, and the ECO's route tests (`tests/eco`) |
 | constraints/ | SDC by mode (`func`, `shift`) and the shared interface budgets |
 | flow/ | OpenROAD-flow-scripts configuration and the Tcl hooks for every stage |
 | scripts/ | project checks (floorplan, scan, SLVT share, hand-off LEF) and hand-off views |
@@ -197,14 +197,14 @@ no error in either Murphi model (commit 49906ee).
 
 The project needs the machine's sign-off command `signoff`, OpenROAD-flow-scripts
 in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, Python 3 and, for `make model`, Debian's `rumur`.
+Verilator, Icarus Verilog, Python 3, `tclsh` and, for `make model`, Debian's `rumur`.
 Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed off.
 
 ## Use
 
 | command | does |
 |---|---|
-| `make test` | the CI test: window cases, `signoff --only lock,design,bench,coverage,mutants`, latency probes, the four-state reset simulation, the flow through placement with its floorplan, constraint and supply checks, and `signoff --early` on the placed database |
+| `make test` | the CI test: window cases, `signoff --only lock,design,bench,coverage,mutants`, latency probes, the four-state reset simulation, `make eco-tests`, the flow through placement with its floorplan, constraint and supply checks, and `signoff --early` on the placed database |
 | `make signoff` | every stage to GDS, the project's own checks on the final database, the hand-off views and the whole sign-off run with `--record`; then the kit-update ECO on that database, its own checks and views, and its sign-off run with `--record` |
 | `make synth floorplan place` | the flow stage by stage into `build/flow` |
 | `make check-floorplan` | floorplan and scan rules on the placed database (`PLACED_ODB=` for another one) |
@@ -225,6 +225,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route of the whole design, a second repair on the routed ECO's extraction, a second route on its guides with the clock nets on the frozen guides, the router's checker with scripted wire edits for its markers, or a new route of a marker's nets and their neighbours where no edit is written, a pass by threshold voltage, a third repair on that pass's extraction, finish), each writing a database into `build/eco/flow`; each route runs in up to eight rounds, and a round after the first routes again, for at most 30 of the router's iterations, the nets at the markers of the round before and those whose guides lie within 1, 2, 4 ... um of them, the reach doubling by round; the three repairs buffer the nets near their slew and capacitance limits on the extracted wires |
 | `make eco-post` | the ECO's second repair, second route, wire edits and threshold-voltage pass alone, up to `eco_6_vt.odb` |
 | `make eco-final-repair` | on the extraction of `eco_6_vt.odb`: buffers or stronger drivers on the nets within 10% of a slew or capacitance limit, setup at SS by threshold voltage, size and buffers to a margin of 25 ps, and hold; where it changed a cell, a third route of the whole design, the router's checker, an extraction and the threshold-voltage pass again, up to `eco_8_vt.odb`. When that route or the checker's route after it still has markers after its last round, the repair is dropped: `eco_6_vt.odb` goes on as `eco_8_vt.odb`, the make log and `eco_8_vt.txt` name the markers as a miss, and the ECO's sign-off reads the timing of the database before the repair |
+| `make eco-tests` | the ECO's route rounds (`tests/eco/route_rounds.tcl`: iteration limit and reach by round, the reason written when markers remain) with the router stood in for, and the recipe of `eco_8_vt.odb` (`tests/eco/eco8_fallback.sh`) under five outcomes of the final repair and third route with the flow stood in for (`tests/eco/fake_orfs`): no change, routed, markers left by the route, markers left by the checker's route, and a route that stops with no record of markers, which must stop the ECO |
 | `make eco-drc` | the wire edits and the router's checker in a session of its own on the edited database (`eco_5_drc.txt`) |
 | `make eco-checks` | banned instances, cells changed against the 20% budget, macros and grid unchanged, and SLVT share, on the ECO's database |
 | `make eco-handoff` | the hand-off views of the ECO into `build/eco/handoff` |
