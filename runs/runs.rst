@@ -218,3 +218,13 @@ A dash means the run did not reach the stage that gives the figure.
      - none beyond a stock block's; router 0 markers
      - 8,461
      - eleventh-pass.rst
+   * - twelfth-pass
+     - 9ad22c2
+     - not finished: frozen design's detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - twelfth-pass.rst

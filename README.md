@@ -62,6 +62,16 @@ final repair and third route, with one extra round of the route stage for two
 checker markers, ended at +1.0 ps in the flow's view
 (`runs/eleventh-pass.rst`).
 
+Commit 9ad22c2 bounds the ECO's route rounds after the first at 30 of the
+router's iterations, with a reach around the markers that doubles by round,
+and lets the ECO go on when its third route still has markers after its last
+round: the final repair is dropped, the miss is named in the make log and in
+`eco_8_vt.txt`, and the ECO's sign-off reads the database before the repair.
+`make eco-tests` checks the rounds and the recipe
+with the router and the flow stood in for. Run twelfth-pass, `make signoff` on
+commit 9ad22c2, was not finished (`runs/twelfth-pass.rst`), so the new rounds
+have not run on a design and the figures above are run eleventh-pass's.
+
 The current layout is therefore not signed off, and release 1.0 (below) stays
 the signed-off layout for chip integration. The hand-off views of the current
 layout are built by `make handoff` and `make eco-handoff`
@@ -96,6 +106,10 @@ c41c901 and runs the kit-update ECO again on the new final database
   after a route, and that has no scripted wire edit, sends the route stage
   round again, which routes the nets at and near it once more in the same
   session (commit abef735).
+- The ECO's route rounds after the first run for at most 30 of the router's
+  iterations, among the nets within 1, 2, 4 ... um of the markers, and a
+  third route that keeps markers after its last round drops the final repair
+  instead of stopping the ECO (commit 9ad22c2).
 
 | figure | release 1.0 (run fifth-pass) | run eighth-pass | run ninth-pass | run tenth-pass | run eleventh-pass | target |
 |---|---|---|---|---|---|---|
