@@ -220,11 +220,11 @@ A dash means the run did not reach the stage that gives the figure.
      - eleventh-pass.rst
    * - twelfth-pass
      - 9ad22c2
-     - not finished: frozen design's detailed route
+     - not finished: frozen design's post-route stage
      - \-
      - \-
      - \-
      - 0
-     - \-
+     - router 0 markers after detailed route
      - \-
      - twelfth-pass.rst
