@@ -104,4 +104,4 @@ markers of a third route is not known. Where they do not, the ECO ends with
 the setup of the database before the final repair, which missed by 19.2 ps at
 SS in run eleventh-pass (``signoff/pending``). The ECO's first and second
 routes take the same rounds, but markers left after their last round still
-stop the ECO: no routed database of the ECO comes before them to go on with.
+stop the ECO; no database to go on with is set for them.
