@@ -74,10 +74,14 @@ ECO_ROUTE_GROWTH ?= 2
 # alone on the extraction of the result.
 ECO_POST ?= 1
 
+# Threads of each flow session of the ECO. The router's result can change with the count, so a
+# run's record gives it.
+ECO_CORES ?= 8
+
 # The kit update has the platform's file names, so LIB_DIR brings in the updated Liberty at every
 # corner. The banned cells join the flow's own dont_use list.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=8 \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) \
   LIB_DIR=$(CURDIR)/$(ECO_KIT)/lib LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC.tcl \
   RCX_RULES=$(CURDIR)/$(ECO_KIT)/rcx_patterns.rules \
   DONT_USE_CELLS="$(FLOW_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt 2>/dev/null)"
