@@ -219,12 +219,12 @@ A dash means the run did not reach the stage that gives the figure.
      - 8,461
      - eleventh-pass.rst
    * - twelfth-pass
-     - 9ad22c2
-     - not finished: frozen design's post-route stage
-     - \-
-     - \-
-     - \-
+     - 9ad22c2 to the post-route stage, then 24a80e1 on the same build; ECO at 24a80e1, from its second route at d33d78d with 14 threads
+     - whole sign-off on the GDS; ECO to its third route, not finished
+     - +12.3
      - 0
-     - router 0 markers after detailed route
-     - \-
+     - +5.2 at FF (+7.9 at SS)
+     - 0
+     - none beyond a stock block's; router 0 markers
+     - 8,461
      - twelfth-pass.rst

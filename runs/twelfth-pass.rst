@@ -1,8 +1,9 @@
 Run twelfth-pass
 ================
 
-Run twelfth-pass is ``make signoff`` from a clean checkout of commit 9ad22c2,
-at 8 threads, on an empty build folder. The RTL and constraints are those of
+Run twelfth-pass lays out commit 9ad22c2 by the recipe of ``make signoff``,
+at 8 threads (the ECO's second and later routes at 14), on a build folder that
+started empty. The RTL and constraints are those of
 commit 57dc5c4, and every file that the frozen stages read is as in run
 eleventh-pass. Commit 9ad22c2 changes the ECO's routes:
 
@@ -21,9 +22,26 @@ eleventh-pass. Commit 9ad22c2 changes the ECO's routes:
   database. The frozen post-route stage calls it with the earlier settings
   (no limit, a reach of 1 um in every round).
 
-The run was not finished. It had reached the first round of the frozen
-design's post-route stage when this record was written, 3 hours 55 minutes
-after it started.
+The run was taken in parts, on one build folder:
+
+- ``make signoff`` from a clean checkout of commit 9ad22c2 ran through the
+  frozen design's route repair and into the post-route stage's route of every
+  wire, where its processes were ended, 3 hours 55 minutes after it started;
+- the build folder was kept, and a clean checkout of commit 24a80e1 took it
+  up. That commit differs from 9ad22c2 only in documents, ``signoff/pending``,
+  ``.ci/run``, the ``eco-tests`` target and its tests, none of which a stage
+  reads. The dates of the checkout's files were set to before the run began,
+  so that ``make`` took the kept stages as current. The rest of the recipe of
+  ``make signoff`` then ran, by a script outside the repository, from
+  ``make route-eco`` (the post-route stage, from its start) on, in the
+  recipe's order, except that ``make eco`` started as soon as the frozen
+  design's GDS and ``make eco-kit`` were done, beside the frozen design's
+  checks, clock report and sign-off run, instead of after the clock report;
+- the ECO ran at 8 threads up to its second repair. Its ``make`` was then
+  stopped in the first minutes of the second route and started again, on the
+  ``eco/eco.mk`` of commit d33d78d, as ``make eco ECO_CORES=14``, so that its
+  routes take the cores that the frozen design's sign-off run had left. No
+  stage's database was kept from the stopped route.
 
 Stages
 ------
@@ -58,19 +76,98 @@ Stages
      - 2
      - on the router's extraction: setup -25.2 ps at SS after 413 swaps,
        hold at FF -29.5 ps, as in run eleventh-pass
-   * - post-route stage
-     - not finished
+   * - post-route stage, from its start on the kept build folder
+     - 104
      - 39
-     - 3 clock buffers for slew at TT; no trim; ``repair_design`` left 35
-       pins over the slew limit and the slew step left none, as in run
-       eleventh-pass; its route of every wire had begun
+     - 3 clock buffers for slew at TT; no trim (port registers of ``clk``
+       within 40 ps of their mean of 355.7 ps); ``repair_design`` left 35
+       pins over the slew limit and the slew step left none; setup +10.2 ps
+       at SS, hold +7.9 and +5.1 ps at SS and FF in the flow; 119 new cells,
+       7 resized; every wire routed again on its guides, 0 markers after one
+       round of 18 iterations
+   * - final swap pass, fill, final report, GDS
+     - 9
+     - 6
+     -
+   * - checks, hand-off views, clock report
+     - 22
+     - 10
+     - beside the ECO's first stages
+   * - frozen design's sign-off run
+     - 35
+     - not given
+     - beside the ECO's first route
 
-Each stage took two to three times as long as in run eleventh-pass, on a
-machine with 15 cores at 2.0 GHz. Each figure above that run eleventh-pass's
-record also gives is equal to it. At that pace the frozen stages take about
-six hours and the ECO about five more, so the run could not reach the ECO's
-third route, whose change it was started to test. The ECO's routes of this
-commit have not run on a design, and this run gives no figure of the ECO.
+Each figure above that run eleventh-pass's record also gives is equal to it.
+
+Own checks and sign-off of the frozen design
+--------------------------------------------
+
+Every own check passed, with run eleventh-pass's figures: ``make
+check-floorplan`` on the final database (utilization 52.28% of the L, 16
+chains, 12,834 scan flops), the latency probes (4 and 5 cycles, 1 cycle), the
+four-state reset simulation (5,425 cycles), the scan shift simulation (16
+chains), the SLVT share (6,656 of 55,536 cells, 11.99%) and the hand-off LEF.
+``make clock-report STAGE=6_final`` gave ``clk`` at SS 316.3 / 357.9 /
+410.8 ps (min / mean / max) with 94.5 ps of skew, and ``ring_clk`` a mean of
+231.8 ps with 22.9 ps of skew, as in run eleventh-pass; both ``clk`` targets
+stay in ``signoff/pending``.
+
+``signoff run signoff/yawl_dlog.toml -j 8 --record`` ended in ``SIGNOFF OPEN
+yawl_dlog (not signed off): 27 passed; open: goals``, in 35 minutes. The lock
+check passed. The 17 figures that it wrote to ``runs/signoff.csv`` are those
+of run eleventh-pass, so the file did not change: setup +12.3 ps at SS, hold
++5.2 ps at FF, 120.55 mW, 8,460.58 um2 of cells, 495,532 um of wire. The only
+open item is the power goal, whose pending row stands. Mutant 109 survives,
+as before.
+
+The ECO
+-------
+
+Up to its second route, every figure equalled run eleventh-pass's ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - stage
+     - time (min)
+     - notes
+   * - extraction, swap, first repair
+     - 7
+     - 4,309 banned instances swapped; the repair read setup at -37.5 ps at
+       SS and 5 slew pins, put one buffer and one stronger driver on two
+       nets, and ended at setup +11.0 ps at SS and hold +10.0 ps at FF
+   * - first route, 8 threads
+     - 119
+     - 527 new cells, 3,170 with a new outline; every wire routed again, 0
+       markers after one round
+   * - extraction, second repair
+     - 6
+     - setup -176.1 ps at SS and 159 slew pins; ``repair_design`` left 78 and
+       the slew step put 15 buffers on their nets; the repair ended at setup
+       +10.1 ps, hold +10.0 ps at FF and 0 slew pins in its own view
+   * - second route, 14 threads
+     - 75
+     - 105 new cells, 10 with a new outline; every wire routed again on its
+       guides, with the clock nets on the frozen design's, 0 markers after
+       one round
+   * - router's checker, extraction
+     - 11
+     - 0 markers in both window grids
+   * - threshold-voltage pass
+     - 5
+     - setup -26.0 ps at SS and hold +3.1 ps at FF before the pass; 111
+       cells to SLVT left -19.1 ps
+   * - final repair
+     - 3
+     - one buffer for slew; setup +15.8 ps at SS in its own view, short of
+       its 25 ps margin, and hold at FF from +3.1 to +10.0 ps; 148 cells
+       added or changed
+   * - third route, 14 threads
+     - not finished
+     - 43 new cells, 35 with a new outline; every wire destroyed, guides
+       kept; its first round had begun when this record was written
 
 Tests with the router and the flow stood in for
 -----------------------------------------------
@@ -98,10 +195,20 @@ failed), and the rounds test when the reach doubled from the first round's
 markers on, when the limit applied to the first round as well, and when no
 reason file was written.
 
-Not run: the new rounds with the router itself, and any ECO stage of this
-commit. Whether a limit of 30 iterations and a growing reach clear the
-markers of a third route is not known. Where they do not, the ECO ends with
-the setup of the database before the final repair, which missed by 19.2 ps at
-SS in run eleventh-pass (``signoff/pending``). The ECO's first and second
-routes take the same rounds, but markers left after their last round still
-stop the ECO; no database to go on with is set for them.
+At the time of this record the ECO's third route, whose rounds commit 9ad22c2
+changed, had begun and not ended, and the ECO's finish, checks and sign-off
+had not run. Whether a limit of 30 iterations and a growing reach clear the
+markers of a third route is therefore still not known; where they do not, the
+ECO ends with the setup of the database before the final repair, -19.1 ps at
+SS in the flow's view here and -19.2 ps by sign-off in run eleventh-pass
+(``signoff/pending``). The first and second routes, which ended at 0 markers
+after one round as in run eleventh-pass, did not reach a second round, so the
+new limit and reach have not yet run with the router. Markers left after the
+last round of the first or second route still stop the ECO; no database to go
+on with is set for them.
+
+The build folder of this run is kept outside the repository, with every
+database of the ECO up to ``eco_7_repair.odb``. ``make eco ECO_CORES=14`` on
+a checkout whose ``eco/``, ``flow/`` and ``scripts/`` files are those of this
+run, with their dates set before the databases', takes the ECO up again at its
+third route.

@@ -68,9 +68,13 @@ and lets the ECO go on when its third route still has markers after its last
 round: the final repair is dropped, the miss is named in the make log and in
 `eco_8_vt.txt`, and the ECO's sign-off reads the database before the repair.
 `make eco-tests` checks the rounds and the recipe
-with the router and the flow stood in for. Run twelfth-pass, `make signoff` on
-commit 9ad22c2, was not finished (`runs/twelfth-pass.rst`), so the new rounds
-have not run on a design and the figures above are run eleventh-pass's.
+with the router and the flow stood in for. Run twelfth-pass
+(`runs/twelfth-pass.rst`) lays out commit 9ad22c2 by the recipe of `make
+signoff`, in parts on one build folder. Its frozen design and sign-off run
+repeat run eleventh-pass's figure for figure, and so did its ECO up to the
+second repair. The ECO's first and second routes ended at 0 markers after one
+round, and its third route had begun when the record was written. The new rounds have therefore not yet run on
+a design, and the ECO's figures above are run eleventh-pass's.
 
 The current layout is therefore not signed off, and release 1.0 (below) stays
 the signed-off layout for chip integration. The hand-off views of the current
@@ -236,7 +240,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/yawl_dlog.toml` counts as signed o
 | `make gate-paths` | worst setup paths from the control inputs to clock-gate enables |
 | `make route-picture` | the picture above, from the final DEF |
 | `make eco-kit eco-banned eco-baseline` | the updated kit into `build/eco/kit`, the banned-instance check, and timing of a routed database with both kits |
-| `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route of the whole design, a second repair on the routed ECO's extraction, a second route on its guides with the clock nets on the frozen guides, the router's checker with scripted wire edits for its markers, or a new route of a marker's nets and their neighbours where no edit is written, a pass by threshold voltage, a third repair on that pass's extraction, finish), each writing a database into `build/eco/flow`; each route runs in up to eight rounds, and a round after the first routes again, for at most 30 of the router's iterations, the nets at the markers of the round before and those whose guides lie within 1, 2, 4 ... um of them, the reach doubling by round; the three repairs buffer the nets near their slew and capacitance limits on the extracted wires |
+| `make eco` | the kit-update ECO on the frozen final database in stages (swap, repair, route of the whole design, a second repair on the routed ECO's extraction, a second route on its guides with the clock nets on the frozen guides, the router's checker with scripted wire edits for its markers, or a new route of a marker's nets and their neighbours where no edit is written, a pass by threshold voltage, a third repair on that pass's extraction, finish), each writing a database into `build/eco/flow`; each route runs in up to eight rounds, and a round after the first routes again, for at most 30 of the router's iterations, the nets at the markers of the round before and those whose guides lie within 1, 2, 4 ... um of them, the reach doubling by round; the three repairs buffer the nets near their slew and capacitance limits on the extracted wires; `ECO_CORES=N` sets the threads of each of its flow sessions (8 unless given) |
 | `make eco-post` | the ECO's second repair, second route, wire edits and threshold-voltage pass alone, up to `eco_6_vt.odb` |
 | `make eco-final-repair` | on the extraction of `eco_6_vt.odb`: buffers or stronger drivers on the nets within 10% of a slew or capacitance limit, setup at SS by threshold voltage, size and buffers to a margin of 25 ps, and hold; where it changed a cell, a third route of the whole design, the router's checker, an extraction and the threshold-voltage pass again, up to `eco_8_vt.odb`. When that route or the checker's route after it still has markers after its last round, the repair is dropped: `eco_6_vt.odb` goes on as `eco_8_vt.odb`, the make log and `eco_8_vt.txt` name the markers as a miss, and the ECO's sign-off reads the timing of the database before the repair |
 | `make eco-tests` | the ECO's route rounds (`tests/eco/route_rounds.tcl`: iteration limit and reach by round, the reason written when markers remain) with the router stood in for, and the recipe of `eco_8_vt.odb` (`tests/eco/eco8_fallback.sh`) under five outcomes of the final repair and third route with the flow stood in for (`tests/eco/fake_orfs`): no change, routed, markers left by the route, markers left by the checker's route, and a route that stops with no record of markers, which must stop the ECO |
