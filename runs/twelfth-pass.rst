@@ -124,7 +124,8 @@ as before.
 The ECO
 -------
 
-Up to its second route, every figure equalled run eleventh-pass's ECO:
+Through its final repair, each figure that run eleventh-pass's record also
+gives equalled it, the second route's at 14 threads included:
 
 .. list-table::
    :header-rows: 1
